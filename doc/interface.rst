@@ -155,7 +155,8 @@ bits 255:240.
      - Lane flags of the dwell: missed start, tag slip, overflow, no slot,
        rx reset, stopped (bits 241 to 246 in that order).
    * - 247
-     - ``FIT_FAIL``: some pattern had too few tail points for a fit.
+     - ``FIT_FAIL``: some tail that a contour needs could not be fitted
+       (too few tail points, or a slope of zero or of the wrong sign).
    * - 255:248
      - Zero.
 
