@@ -5,7 +5,7 @@ package eom_pkg;
   // sizing
   localparam int N_LANES = 8;
   localparam int N_PATTERNS = 16;
-  localparam int N_BINS = 40;
+  localparam int N_BINS = 32;
   localparam int BINS_PER_ROW = 4;
   localparam int ROWS = N_PATTERNS * N_BINS / BINS_PER_ROW;
   localparam int ROWS_PER_PATTERN = N_BINS / BINS_PER_ROW;
