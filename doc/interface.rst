@@ -345,10 +345,14 @@ cycle long.
      - Lane enable. The lane's clock gates stop both clock trees while it is
        low and the lane is out of reset. The top changes it only while the
        lane is idle.
-   * - ``ctl_phase_load``, ``ctl_phase_code[4:0]``
+   * - ``ctl_phase_load``, ``ctl_phase_code[4:0]``, ``ctl_phase_seq``
      - in
-     - Phase command (pulse and code). Dropped while the rx side is in
-       reset.
+     - Phase command (pulse, code and sequence bit). The top flips the
+       sequence bit with every command to the lane. Dropped while the rx
+       side is in reset. A command that arrives while an earlier one is
+       still crossing replaces it: the lane keeps the newest command, sends
+       it across once the earlier one has returned, and answers only the
+       newest.
    * - ``ctl_arm``, ``ctl_start_tag[15:0]``, ``ctl_dwell_words[28:0]``,
        ``ctl_bank``
      - in
@@ -362,10 +366,14 @@ cycle long.
    * - ``ctl_timeout[15:0]``
      - in
      - No-slot time-out in core cycles (0: none).
-   * - ``sts_phase_done``, ``sts_phase_tag[15:0]``
+   * - ``sts_phase_done``, ``sts_phase_tag[15:0]``, ``sts_phase_seq``
      - out
      - Pulse when the rx side has driven ``phase_load``, with the tag of the
-       monitor word that the lane captured on the same rx_clk edge.
+       monitor word that the lane captured on the same rx_clk edge and the
+       sequence bit of the command that it answers. The top takes an answer
+       only if its sequence bit equals that of its newest command to the
+       lane, so an answer to an abandoned command is never taken for a new
+       one.
    * - ``sts_window_end``, ``sts_window_flags[5:0]``
      - out
      - Pulse when a window ends, normally or early, with the flags seen in it
@@ -383,6 +391,11 @@ cycle long.
      - One histogram row's increments: count field j of the row gets
        ``spill_count[12j+11:12j]``. ``spill_valid`` is never high in two
        cycles in a row. ``spill_last`` marks the last row of a flush.
+
+The top gives a lane up for a phase's deskew if ``sts_rx_reset`` is high
+in any cycle from the command to the answer, or if ``TIMEOUT`` core cycles
+pass without an answer. It still arms the lane, whose window then ends at
+once with its flag.
 
 Every window that ``ctl_arm`` starts ends with exactly one
 ``sts_window_end`` followed by exactly one flush, which sends every row
