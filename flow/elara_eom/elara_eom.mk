@@ -1,0 +1,79 @@
+# elara_eom build
+
+elara_eom_BUILD := $(BUILD)/top_flow
+elara_eom_LANE := $(elara_eom_BUILD)/lane
+elara_eom_STUB := $(BUILD)/top/stub
+elara_eom_FLOW = $(sort $(wildcard flow/lib/*.tcl)) tools/pnr_hooks.tcl \
+	$(addprefix flow/elara_eom/,setup.tcl query.tcl)
+platform_lib := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# The lane's placed database, from which its abstract and timing views are
+# written until the lane's hand-off views exist
+LANE_DB ?= $(BUILD)/eom_lane/placed.odb
+
+# RTL of the top, with the lanes as black boxes
+elara_eom_RTL = rtl/eom_pkg.sv $(filter-out rtl/eom_pkg.sv rtl/eom_lane%,$(call design_files,elara_eom))
+elara_eom_MACROS = $(platform_lib)/fakeram_256x128.lib $(platform_lib)/fakeram7_256x256.lib \
+	$(elara_eom_LANE)/eom_lane_slow.lib
+
+.PHONY: synth-elara_eom floorplan-elara_eom place-elara_eom picture-elara_eom \
+	lane-views-elara_eom floorplan-elara_eom-stub drop-elara_eom
+
+synth-elara_eom: $(elara_eom_BUILD)/synth.v ;
+floorplan-elara_eom: $(elara_eom_BUILD)/floorplan.odb ;
+place-elara_eom: $(elara_eom_BUILD)/placed.odb ;
+picture-elara_eom: doc/images/elara_eom_placed.png ;
+lane-views-elara_eom: $(elara_eom_LANE)/eom_lane.lef $(elara_eom_LANE)/eom_lane_typical.lib $(elara_eom_LANE)/eom_lane_fast.lib ;
+
+# Lane views, one corner a session; the slow one also writes the abstract
+$(elara_eom_LANE)/eom_lane_%.lib: $(LANE_DB) flow/elara_eom/lane_views.tcl constraints/eom_lane.sdc
+	mkdir -p $(@D)
+	LANE_CORNER=$* LANE_DB=$(LANE_DB) LANE_VIEWS=$(@D) \
+		$(call place_and_route,flow/elara_eom/lane_views.tcl,$(@D)/views_$*.log)
+
+$(elara_eom_LANE)/eom_lane.lef: $(elara_eom_LANE)/eom_lane_slow.lib ;
+
+# Synthesis
+$(elara_eom_BUILD)/synth.stamp: FORCE
+	@$(call stamp,$(tool_versions),$(elara_eom_RTL) $(elara_eom_MACROS) tools/synth.tcl constraints/elara_eom.sdc)
+
+$(elara_eom_BUILD)/synth.v: $(elara_eom_BUILD)/synth.stamp $(elara_eom_LANE)/eom_lane_slow.lib
+	$(call synthesize,elara_eom,$(elara_eom_BUILD),constraints/elara_eom.sdc,$(elara_eom_RTL),,$(elara_eom_MACROS))
+
+# Floorplan, pins, taps, scan flip-flops, fences and power grid
+$(elara_eom_BUILD)/floorplan.stamp: $(elara_eom_BUILD)/synth.v lane-views-elara_eom FORCE
+	@$(call stamp,$(tool_versions),$< $(elara_eom_LANE)/* $(elara_eom_FLOW) constraints/elara_eom.sdc \
+		$(addprefix flow/elara_eom/,floorplan.tcl pdn.tcl))
+
+$(elara_eom_BUILD)/floorplan.odb $(elara_eom_BUILD)/floorplan.def: $(elara_eom_BUILD)/floorplan.stamp
+	BUILD_DIR=$(elara_eom_BUILD) $(call place_and_route,flow/elara_eom/floorplan.tcl,$(elara_eom_BUILD)/floorplan.log)
+
+# Placement
+$(elara_eom_BUILD)/placed.stamp: $(elara_eom_BUILD)/floorplan.odb FORCE
+	@$(call stamp,$(tool_versions),$< $(elara_eom_FLOW) constraints/elara_eom.sdc flow/elara_eom/place.tcl)
+
+$(elara_eom_BUILD)/placed.odb $(elara_eom_BUILD)/placed.def: $(elara_eom_BUILD)/placed.stamp
+	BUILD_DIR=$(elara_eom_BUILD) $(call place_and_route,flow/elara_eom/place.tcl,$(elara_eom_BUILD)/place.log)
+
+# Feed points of the supplies, for the sign-off configuration
+$(elara_eom_BUILD)/power_sources.toml: $(elara_eom_BUILD)/placed.def scripts/top_power_sources.py
+	$(PYTHON) scripts/top_power_sources.py --def $< --toml $@ --vsrc $(elara_eom_BUILD)/sources
+
+# Static drop estimate at the planned powers
+drop-elara_eom: $(elara_eom_BUILD)/power_sources.toml
+	BUILD_DIR=$(elara_eom_BUILD) $(call place_and_route,flow/elara_eom/drop.tcl,$(elara_eom_BUILD)/drop.log)
+
+# Layout picture
+doc/images/elara_eom_placed.png: $(elara_eom_BUILD)/placed.def flow/elara_eom/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LANE_LEF=$(elara_eom_LANE)/eom_lane.lef PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=700 \
+		openroad -no_splash -no_init -exit flow/elara_eom/picture.tcl > $(elara_eom_BUILD)/picture.log 2>&1
+
+# Floorplan and grid with stub views, before the lane abstract and the top netlist exist
+$(elara_eom_STUB)/eom_lane.lef $(elara_eom_STUB)/elara_eom.v: scripts/top_stub_views.py
+	$(PYTHON) scripts/top_stub_views.py --out $(elara_eom_STUB)
+
+floorplan-elara_eom-stub: $(elara_eom_STUB)/eom_lane.lef
+	mkdir -p $(elara_eom_BUILD)/stub
+	TOP_STUB=1 BUILD_DIR=$(elara_eom_BUILD)/stub \
+		$(call place_and_route,flow/elara_eom/floorplan.tcl,$(elara_eom_BUILD)/stub/floorplan.log)
