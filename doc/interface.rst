@@ -229,7 +229,9 @@ returns zero.
      - RW
      - 64
      - bits 15:0, words from the latest applied tag to the start tag. Must
-       be at least 1 and below 2^15.
+       be at least 16 and below 2^15: the arm reaches lanes 5 to 7 about 13
+       words after their applied tag, and a smaller value makes them miss
+       the start.
    * - 0x0020
      - ``TIMEOUT``
      - RW
@@ -312,9 +314,13 @@ An APB write during a dwell
   the W1C bits act at once.
 
 A phase command during a flush
-  The lane takes it, since its rx side does not take part in the flush. The
-  flush goes on into the bank of the ended dwell. A lane's enable bit,
-  sampled at that command, is applied only after the lane has drained.
+  The top sends the next phase command only after the banks have swapped,
+  so every lane has drained by then. A flush takes about 2 x ``ROWS`` core
+  cycles, more than the settle time, so an earlier command would make the
+  lanes miss the next start. A lane that gets a command during a flush
+  takes it, since its rx side does not take part in the flush. A lane's
+  enable bit, sampled at each command, is applied only after it has
+  drained.
 
 START while the banks are cleared after a core reset
   The sweep waits until the clear has ended.
