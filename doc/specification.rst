@@ -215,7 +215,7 @@ package ``eom_pkg``. It is set from the first synthesis of the lane, within
    * - Spill increment
      - 12 bits a bin, four a row
    * - Elastic buffer
-     - 16 entries of 57 bits (four 10-bit hits, tag, valid)
+     - 16 entries of 58 bits (four 10-bit hits, tag, valid, drop mark)
    * - Result row
      - 256 bits, one per lane and phase, 256 rows
 
