@@ -107,11 +107,31 @@ level 3 lie outside every eye.
 Totals are read back to back, one request a cycle. A tail pass reads one row,
 waits for its data, writes the clear if it is the last pass, and steps
 through the row's four bins, one every second cycle, before it asks for the
-next row. At ``N_BINS`` = 40 a lane takes about 6,000 cycles and eight lanes
-about 47,000 with every request granted at once, and 56,000 when only four
-requests in ten are granted. At ``N_BINS`` = 56 eight lanes took 60,000 to
-62,000 cycles in the unit testbench. A dwell of 2^16 words lasts about 110,000 core
-cycles, so the fit of one phase finishes during the next dwell.
+next row. The table gives the cycles that eight lanes took in the unit
+testbench, with read data two cycles after the grant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``N_BINS``
+     - Every request granted at once
+     - Four requests in ten granted
+   * - 24
+     - 37,200
+     - 41,300
+   * - 32
+     - 43,400
+     - 48,800
+   * - 40
+     - 48,400
+     - 55,300
+   * - 56
+     - 57,300
+     - 67,000
+
+A dwell of 2^16 words lasts about 110,000 core cycles, so the fit of one
+phase finishes during the next dwell.
 
 Tail points
 -----------
@@ -353,17 +373,17 @@ the abscissas is at least 16 quarter codes (four codes a bin).
      - 2^30 hits a lane
      - 2^30
      - 32 bits
-     - 3 cycles a row
+     - 4 cycles a row
    * - Log2
      - count below 2^32
      - 8191 (31.996)
      - 13 bits (U5.8)
-     - 2 cycles
+     - 3 cycles
    * - Inverse Q
      - L >> 4 from 16 to 447
      - 5915 (Q = 5.78)
      - 13 bits (U3.10)
-     - 1 cycle
+     - 2 cycles
    * - Point sums
      - k <= 55, x <= 1022, q <= 5915
      - Sx 56,210, Sq 325,325
@@ -388,12 +408,12 @@ the abscissas is at least 16 quarter codes (four codes a bin).
      - ``NS``, ``D`` and the offset
      - ``|NS|`` below 2^35
      - 37 bits
-     - 1 cycle
+     - 2 cycles
    * - Divider
      - ``|NS| * 256`` below 2^43, ``D`` below 2^32
      - quotient below 2^28
      - 43 / 32 / 28 bits
-     - 30 cycles
+     - 31 cycles
    * - Slope
      - ``|s| <= 5915 * 256 / 16``
      - 94,640
@@ -408,12 +428,17 @@ the abscissas is at least 16 quarter codes (four codes a bin).
      - ``|s * v| + |A|``
      - 195,053,040
      - 31 bits signed
-     - 1 cycle
+     - 2 cycles
    * - Exponent
      - ``B + W - TAIL_TABLE``
      - 73,726 and -27,793
      - 18 bits signed
      - 1 cycle
+   * - Term
+     - ``EXP2_TABLE >> d``, or saturated
+     - 131,072
+     - 18 bits
+     - 2 cycles
    * - Term sum
      - four terms of at most 2^17
      - 524,288
@@ -424,6 +449,12 @@ The slope bound holds because a least-squares slope is a weighted mean of
 the slopes between pairs of points, none steeper than the largest Q over the
 smallest spacing.
 
+Each cycle of these latencies holds at most one table look-up or one
+carry-propagate adder, with a few gates of selection around it. The table
+outputs, the multiplier's final adders and the divider's numerator are
+registered, so the logic between registers stays short against the 709 ps
+of ``core_clk`` at the slow corner.
+
 Multiply-accumulate
 -------------------
 
@@ -432,7 +463,9 @@ or ``acc[j]`` itself, for two accumulators j = 0 and 1. It is a radix-4
 Booth multiplier with a Wallace tree of 3:2 and 4:2 compressors, pipelined
 in three stages, as "Optimizing multiplier design for enhanced processor
 performance" describes (sections 2.2.1 Booth algorithm, 2.2.2 Wallace Tree
-and 2.2.3 Pipeline design).
+and 2.2.3 Pipeline design). A fourth stage holds only the final
+carry-propagate adders, so a result reaches ``acc0`` or ``acc1`` four cycles
+after its operands.
 
 .. list-table::
    :header-rows: 1
@@ -452,12 +485,18 @@ and 2.2.3 Pipeline design).
      - Two 3:2 compressors reduce six rows to four, and one 4:2 compressor
        (two full adders a column, with a lateral carry) reduces four to two.
    * - 3
-     - A 3:2 compressor adds X to the two rows, and a carry-propagate adder
-       writes the accumulator.
+     - A 4:2 compressor adds X to the two rows. Each accumulator is kept in
+       carry-save form, as a sum row and a carry row, so X is two rows.
+   * - 4
+     - Two carry-propagate adders, one for each accumulator, add its sum and
+       carry rows into ``acc0`` and ``acc1``.
 
 Only the low 37 bits of every row are kept. Every true result lies within
 37 bits, so the modular sum is exact. A dependent operation can issue in the
-cycle after the one it depends on, because X is taken in stage 3.
+cycle after the one it depends on, because X is taken in stage 3 from the
+carry-save rows. ``out_valid`` is high in the cycle in which ``acc0`` or
+``acc1`` holds the result, and ``busy`` stays high until every stage is
+empty, so the fitter reads an accumulator only once ``busy`` has fallen.
 
 The fitter drives the MAC as follows (negated operands come from registers
 kept beside the sums):
@@ -495,9 +534,16 @@ kept beside the sums):
      - v
      - 0
 
-The divider is a restoring divider that takes one quotient bit a cycle for
-28 cycles. Its first partial remainder is the numerator shifted right by 28,
-which is below the divisor because every quotient fits in 28 bits.
+The divider is a non-restoring divider that takes one quotient bit a cycle
+for 28 cycles. Its first partial remainder is the numerator shifted right by
+28, which is below the divisor because every quotient fits in 28 bits. Each
+step adds the divisor to a negative partial remainder and subtracts it from
+a positive one, and the quotient bit is one when the new remainder is not
+negative. These bits equal those of a restoring divider, and the remainder
+itself is never used, so it needs no final correction. The numerator's sign
+and low 35 bits are copied from the accumulator first, and its magnitude is
+registered a cycle later, so the divider starts two cycles after the
+accumulator is read.
 
 Accuracy and the model
 ----------------------

@@ -1,4 +1,4 @@
-// Sequential restoring divider
+// Sequential non-restoring divider
 
 module eom_divider #(
   parameter int NUMERATOR_W = 43,
@@ -16,15 +16,15 @@ module eom_divider #(
 
   localparam int COUNT_W = $clog2(QUOTIENT_W + 1);
 
-  logic [DIVISOR_W-1:0] remainder;
+  logic [DIVISOR_W:0]   remainder;
   logic [COUNT_W-1:0]   count;
-  logic [DIVISOR_W:0]   shifted;
+  logic [DIVISOR_W+1:0] shifted;
   logic [DIVISOR_W+1:0] difference;
   logic                 fits;
 
-  // Try the subtraction; the caller holds the divisor
+  // Subtract the divisor, or add it back after a negative step; the caller holds the divisor
   assign shifted = {remainder, quotient[QUOTIENT_W-1]};
-  assign difference = {1'b0, shifted} - {2'b0, divisor};
+  assign difference = remainder[DIVISOR_W] ? shifted + {2'b0, divisor} : shifted - {2'b0, divisor};
   assign fits = !difference[DIVISOR_W+1];
 
   always_ff @(posedge clk) begin
@@ -45,10 +45,10 @@ module eom_divider #(
   // Shift the quotient bits in
   always_ff @(posedge clk) begin
     if (start) begin
-      remainder <= DIVISOR_W'(numerator[NUMERATOR_W-1:QUOTIENT_W]);
+      remainder <= (DIVISOR_W + 1)'(numerator[NUMERATOR_W-1:QUOTIENT_W]);
       quotient <= numerator[QUOTIENT_W-1:0];
     end else if (count != '0) begin
-      remainder <= fits ? difference[DIVISOR_W-1:0] : shifted[DIVISOR_W-1:0];
+      remainder <= difference[DIVISOR_W:0];
       quotient <= {quotient[QUOTIENT_W-2:0], fits};
     end
   end

@@ -51,6 +51,7 @@ module eom_fitter
     S_STREAM,
     S_LOG_INPUT,
     S_LOG_WAIT,
+    S_LOG_TABLE,
     S_LOG_RESULT,
     S_SCAN_START,
     S_SCAN_CLEAR,
@@ -86,6 +87,7 @@ module eom_fitter
 
   state_t      state;
   memory_t     memory;
+  logic        idle;
 
   // hand-over copies
   logic [4:0]  phase;
@@ -109,8 +111,10 @@ module eom_fitter
   logic [7:0]  responses_left;
   logic        row_loaded;
   logic        pairs_loaded;
+  logic        pair_summed;
   logic [31:0] pair_low;
   logic [31:0] pair_high;
+  logic [31:0] pair_sum;
   logic [31:0] stream_total;
   logic [31:0] pattern_total;
   logic [12:0] lane_log;
@@ -125,14 +129,15 @@ module eom_fitter
   logic        step;
   logic        step_hold;
   logic [5:0]  bin;
-  logic [31:0] prefix;
+  logic [31:0] tail;
   logic        clear_pass;
   logic        token1;
   logic [5:0]  bin1;
-  logic [31:0] prefix1;
+  logic [31:0] tail1;
   logic        token2;
   logic [5:0]  bin2;
   logic [31:0] tail2;
+  logic        tail_ok2;
   logic        point3;
   logic [9:0]  voltage3;
   logic [31:0] log_value;
@@ -140,10 +145,12 @@ module eom_fitter
   logic [9:0]  voltage4;
   logic        point5;
   logic [9:0]  voltage5;
-  logic [8:0]  level5;
   logic        point6;
   logic [9:0]  voltage6;
-  logic [12:0] q6;
+  logic [8:0]  level6;
+  logic        point7;
+  logic [9:0]  voltage7;
+  logic [12:0] q7;
   logic [12:0] log_result;
   logic [12:0] qinv_value;
   logic        pipeline_busy;
@@ -182,7 +189,11 @@ module eom_fitter
   logic        mac_out_valid;
   logic [3:0]  mac_out_tag;
   logic        mac_busy;
+  logic        divide_request;
   logic        divide_start;
+  logic        divide_scaled;
+  logic [34:0] divide_operand;
+  logic [34:0] divide_magnitude;
   logic [42:0] divide_numerator;
   logic [31:0] divide_divisor;
   logic        divide_done;
@@ -209,13 +220,19 @@ module eom_fitter
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= S_IDLE;
+      idle <= 1'b1;
       done <= 1'b0;
+      fuse_start <= 1'b0;
     end else begin
       done <= 1'b0;
+      fuse_start <= 1'b0;
+      idle <= 1'b0;
       case (state)
         S_IDLE: begin
           if (start) begin
             state <= S_LANE;
+          end else begin
+            idle <= 1'b1;
           end
         end
         S_LANE: begin
@@ -229,7 +246,7 @@ module eom_fitter
           state <= S_STREAM;
         end
         S_STREAM: begin
-          if (responses_left == '0 && !row_loaded && !pairs_loaded) begin
+          if (responses_left == '0 && !row_loaded && !pairs_loaded && !pair_summed) begin
             state <= S_LOG_INPUT;
           end
         end
@@ -237,6 +254,9 @@ module eom_fitter
           state <= S_LOG_WAIT;
         end
         S_LOG_WAIT: begin
+          state <= S_LOG_TABLE;
+        end
+        S_LOG_TABLE: begin
           state <= S_LOG_RESULT;
         end
         S_LOG_RESULT: begin
@@ -317,6 +337,7 @@ module eom_fitter
             state <= S_STREAM_START;
           end else begin
             state <= S_FUSE;
+            fuse_start <= 1'b1;
           end
         end
         S_FUSE: begin
@@ -326,6 +347,7 @@ module eom_fitter
           if (fuse_done) begin
             if (fuse_upper && level != 2'd3) begin
               state <= S_FUSE;
+              fuse_start <= 1'b1;
             end else if (level == 2'd3) begin
               state <= S_WRITE;
             end else begin
@@ -341,11 +363,23 @@ module eom_fitter
         S_DONE: begin
           done <= 1'b1;
           state <= S_IDLE;
+          idle <= 1'b1;
         end
         default: begin
           state <= S_IDLE;
+          idle <= 1'b1;
         end
       endcase
+    end
+  end
+
+  // Copy the hand-over in every idle cycle; the last copy is that of the start cycle
+  always_ff @(posedge clk) begin
+    if (idle) begin
+      phase <= start_phase;
+      lanes <= start_lanes;
+      flags <= start_flags;
+      targets <= ber_target;
     end
   end
 
@@ -353,13 +387,7 @@ module eom_fitter
   always_ff @(posedge clk) begin
     case (state)
       S_IDLE: begin
-        if (start) begin
-          phase <= start_phase;
-          lanes <= start_lanes;
-          flags <= start_flags;
-          targets <= ber_target;
-          lane <= '0;
-        end
+        lane <= '0;
       end
       S_LANE: begin
         lane_pass <= 1'b1;
@@ -426,17 +454,20 @@ module eom_fitter
       end
       row_loaded <= (state == S_STREAM) && hist_rvalid;
       pairs_loaded <= row_loaded;
+      pair_summed <= pairs_loaded;
     end
   end
 
+  // Add a row in three steps: pairs, row, total
   always_ff @(posedge clk) begin
     if (state == S_STREAM_START) begin
       stream_total <= '0;
-    end else if (pairs_loaded) begin
-      stream_total <= stream_total + pair_low + pair_high;
+    end else if (pair_summed) begin
+      stream_total <= stream_total + pair_sum;
     end
     pair_low <= row_buffer[31:0] + row_buffer[63:32];
     pair_high <= row_buffer[95:64] + row_buffer[127:96];
+    pair_sum <= pair_low + pair_high;
   end
 
   always_ff @(posedge clk) begin
@@ -504,7 +535,7 @@ module eom_fitter
       remaining <= '0;
       step_hold <= 1'b0;
       bin <= '0;
-      prefix <= '0;
+      tail <= upper_tail ? pattern_total : 32'd0;
     end else begin
       step_hold <= step;
       if (memory == M_WAIT && hist_rvalid) begin
@@ -519,9 +550,15 @@ module eom_fitter
       if (memory == M_CLEAR && hist_grant) begin
         scan_row <= scan_row + 1'b1;
       end
+      // Keep the tail of the next boundary running, modulo 2^32
+      if (step && upper_tail) begin
+        tail <= tail - row_buffer[31:0];
+      end
+      if (step && !upper_tail) begin
+        tail <= tail + row_buffer[31:0];
+      end
       if (step) begin
         bin <= bin + 1'b1;
-        prefix <= prefix + row_buffer[31:0];
       end
     end
   end
@@ -549,28 +586,32 @@ module eom_fitter
       point4 <= 1'b0;
       point5 <= 1'b0;
       point6 <= 1'b0;
+      point7 <= 1'b0;
     end else begin
       token1 <= step;
       token2 <= token1 && (bin1 != '0);
-      point3 <= token2 && (tail2 >= 32'(MIN_TAIL)) && ({tail2, 1'b0} <= {1'b0, pattern_total});
+      point3 <= token2 && tail_ok2;
       point4 <= point3;
       point5 <= point4;
       point6 <= point5;
+      point7 <= point6;
     end
   end
 
   always_ff @(posedge clk) begin
     bin1 <= bin;
-    prefix1 <= prefix;
+    tail1 <= tail;
     bin2 <= bin1;
-    tail2 <= upper_tail ? pattern_total - prefix1 : prefix1;
+    tail2 <= tail1;
+    tail_ok2 <= (tail1 >= 32'(MIN_TAIL)) && ({tail1, 1'b0} <= {1'b0, pattern_total});
     voltage3 <= BOUNDARY[bin2];
     log_value <= (state == S_SCAN) ? tail2 : stream_total;
     voltage4 <= voltage3;
     voltage5 <= voltage4;
-    level5 <= 9'((pattern_log - log_result) >> 4);
     voltage6 <= voltage5;
-    q6 <= qinv_value;
+    level6 <= 9'((pattern_log - log_result) >> 4);
+    voltage7 <= voltage6;
+    q7 <= qinv_value;
   end
 
   eom_log2 u_log2 (
@@ -581,11 +622,11 @@ module eom_fitter
 
   // Index by L >> 4, at least 16 since a tail is at most half its pattern
   eom_qtable_inverse u_qinv (
-    .index (level5),
+    .index (level6),
     .value (qinv_value)
   );
 
-  assign pipeline_busy = token1 || token2 || point3 || point4 || point5 || point6;
+  assign pipeline_busy = token1 || token2 || point3 || point4 || point5 || point6 || point7;
 
   // Sum the points
   always_ff @(posedge clk) begin
@@ -595,12 +636,12 @@ module eom_fitter
       sum_x_negated <= '0;
       sum_q <= '0;
       sum_q_negated <= '0;
-    end else if (point6) begin
+    end else if (point7) begin
       points <= points + 1'b1;
-      sum_x <= sum_x + 16'(voltage6);
-      sum_x_negated <= sum_x_negated - 17'(voltage6);
-      sum_q <= sum_q + 19'(q6);
-      sum_q_negated <= sum_q_negated - 20'(q6);
+      sum_x <= sum_x + 16'(voltage7);
+      sum_x_negated <= sum_x_negated - 17'(voltage7);
+      sum_q <= sum_q + 19'(q7);
+      sum_q_negated <= sum_q_negated - 20'(q7);
     end
   end
 
@@ -612,15 +653,15 @@ module eom_fitter
     fitter_mac_index = 1'b0;
     fitter_mac_a = '0;
     fitter_mac_b = '0;
-    if (point6) begin
+    if (point7) begin
       fitter_mac_valid = 1'b1;
       fitter_mac_index = 1'b1;
-      fitter_mac_a = 30'(q6);
-      fitter_mac_b = 16'(voltage6);
-    end else if (point5) begin
+      fitter_mac_a = 30'(q7);
+      fitter_mac_b = 16'(voltage7);
+    end else if (point6) begin
       fitter_mac_valid = 1'b1;
-      fitter_mac_a = 30'(voltage5);
-      fitter_mac_b = 16'(voltage5);
+      fitter_mac_a = 30'(voltage6);
+      fitter_mac_b = 16'(voltage6);
     end
     case (state)
       S_SCAN_START: begin
@@ -713,25 +754,35 @@ module eom_fitter
     .busy      (mac_busy)
   );
 
-  // Take sign and magnitude
+  // Copy the operands, then take the magnitude a cycle later
   always_ff @(posedge clk) begin
     if (state == S_SLOPE_WAIT) begin
       sign <= acc1[MAC_WIDTH-1];
-      divide_numerator <= {acc1[MAC_WIDTH-1] ? 35'(-acc1) : 35'(acc1), 8'd0};
+      divide_operand <= acc1[34:0];
+      divide_scaled <= 1'b1;
       divide_divisor <= acc0[31:0];
     end
     if (state == S_INTERCEPT_WAIT) begin
       sign <= acc0[MAC_WIDTH-1];
-      divide_numerator <= 43'(acc0[MAC_WIDTH-1] ? 35'(-acc0) : 35'(acc0));
+      divide_operand <= acc0[34:0];
+      divide_scaled <= 1'b0;
       divide_divisor <= 32'(points);
     end
   end
 
+  assign divide_magnitude = sign ? -divide_operand : divide_operand;
+
+  always_ff @(posedge clk) begin
+    divide_numerator <= divide_scaled ? {divide_magnitude, 8'd0} : 43'(divide_magnitude);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      divide_request <= 1'b0;
       divide_start <= 1'b0;
     end else begin
-      divide_start <= (state == S_SLOPE_WAIT || state == S_INTERCEPT_WAIT) && !mac_busy;
+      divide_request <= (state == S_SLOPE_WAIT || state == S_INTERCEPT_WAIT) && !mac_busy;
+      divide_start <= divide_request;
     end
   end
 
@@ -766,10 +817,7 @@ module eom_fitter
 
   assign line_write = (state == S_STORE);
 
-  // Fuse the contours
-
-  assign fuse_start = (state == S_FUSE);
-
+  // Fuse the contours; fuse_start is high exactly in S_FUSE
   eom_fusion u_fusion (
     .clk            (clk),
     .rst            (rst),
@@ -819,7 +867,11 @@ module eom_fitter
     if (!rst && hist_rvalid) begin
       assert (state == S_STREAM || memory == M_WAIT);
     end
-    if (!rst && point5 && point6) begin
+    if (!rst) begin
+      assert (fuse_start == (state == S_FUSE));
+      assert (idle == (state == S_IDLE));
+    end
+    if (!rst && point6 && point7) begin
       assert (0);
     end
   end

@@ -31,6 +31,7 @@ module eom_fusion (
   localparam int TAIL_SIZE = 320;
   localparam logic [19:0] TERM_ONE = 20'h10000;
   localparam logic [17:0] TERM_SATURATED = 18'h20000;
+  localparam int STAGES = 7;
 
   logic [17:0] slope [8];
   logic [28:0] intercept [8];
@@ -51,9 +52,11 @@ module eom_fusion (
   logic        issue;
   logic [2:0]  issue_slot;
 
-  logic        stage_valid [5];
-  logic [1:0]  stage_target [5];
-  logic [1:0]  stage_line [5];
+  logic        stage_valid [STAGES];
+  logic [1:0]  stage_target [STAGES];
+  logic [1:0]  stage_line [STAGES];
+  logic [30:0] product;
+  logic [28:0] held_intercept;
   logic [30:0] q_scaled;
   logic [8:0]  tail_index;
   logic        zero_term;
@@ -61,14 +64,18 @@ module eom_fusion (
   logic [14:0] held_tail;
   logic        held_zero [2];
   logic [17:0] exponent;
-  logic [9:0]  shift_amount;
   logic [16:0] exp_value;
+  logic [16:0] held_exp;
+  logic [16:0] shift_select;
+  logic        term_saturated;
+  logic [16:0] shifted;
   logic [17:0] term;
   logic [19:0] running;
   logic [19:0] total;
   logic [2:0]  result_slot;
   logic [17:0] q_high;
   logic [15:0] target_code;
+  logic [13:0] line_weight;
   logic [17:0] bias;
 
   // Store the lines
@@ -98,16 +105,16 @@ module eom_fusion (
   assign issue = issuing && !(issue_line == 2'd0 && pending[issue_target]);
   assign issue_slot = {!edge_upper, issue_line};
 
-  // Register the request, zero while idle, so the multiplier input does not follow the trial selection
+  // Register the request, zero while not issuing, since the fitter ORs its own request in
   always_ff @(posedge clk) begin
     if (rst) begin
       mac_valid <= 1'b0;
     end else begin
       mac_valid <= issue;
     end
-    mac_a <= issue ? 30'(signed'(slope[issue_slot])) : 30'd0;
-    mac_b <= issue ? {6'd0, (issue_line == 2'd0) ? next_trial : trial[issue_target]} : 16'd0;
-    mac_tag <= issue ? {issue_target, issue_line} : 4'd0;
+    mac_a <= issuing ? 30'(signed'(slope[issue_slot])) : 30'd0;
+    mac_b <= issuing ? {6'd0, (issue_line == 2'd0) ? next_trial : trial[issue_target]} : 16'd0;
+    mac_tag <= {issue_target, issue_line};
   end
 
   always_ff @(posedge clk) begin
@@ -124,7 +131,7 @@ module eom_fusion (
       if (issue && issue_target == 2'd3 && issue_line == 2'd3 && round == 4'd0) begin
         issuing <= 1'b0;
       end
-      if (active && !issuing && pending == '0 && !stage_valid[4]) begin
+      if (active && !issuing && pending == '0 && !stage_valid[STAGES-1]) begin
         active <= 1'b0;
         done <= 1'b1;
       end
@@ -152,8 +159,8 @@ module eom_fusion (
     if (issue && issue_line == 2'd0) begin
       trial[issue_target] <= next_trial;
     end
-    if (stage_valid[4] && stage_line[4] == 2'd3 && total <= TERM_ONE) begin
-      result[stage_target[4]] <= trial[stage_target[4]];
+    if (stage_valid[STAGES-1] && stage_line[STAGES-1] == 2'd3 && total <= TERM_ONE) begin
+      result[stage_target[STAGES-1]] <= trial[stage_target[STAGES-1]];
     end
   end
 
@@ -164,7 +171,7 @@ module eom_fusion (
       for (int k = 0; k < 4; k++) begin
         if (issue && issue_line == 2'd0 && issue_target == 2'(k)) begin
           pending[k] <= 1'b1;
-        end else if (stage_valid[4] && stage_line[4] == 2'd3 && stage_target[4] == 2'(k)) begin
+        end else if (stage_valid[STAGES-1] && stage_line[STAGES-1] == 2'd3 && stage_target[STAGES-1] == 2'(k)) begin
           pending[k] <= 1'b0;
         end
       end
@@ -174,28 +181,33 @@ module eom_fusion (
   // Carry the tags
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 0; s < 5; s++) begin
+      for (int s = 0; s < STAGES; s++) begin
         stage_valid[s] <= 1'b0;
       end
     end else begin
       stage_valid[0] <= active && mac_out_valid;
-      for (int s = 1; s < 5; s++) begin
+      for (int s = 1; s < STAGES; s++) begin
         stage_valid[s] <= stage_valid[s-1];
       end
     end
     stage_target[0] <= mac_out_tag[3:2];
     stage_line[0] <= mac_out_tag[1:0];
-    for (int s = 1; s < 5; s++) begin
+    for (int s = 1; s < STAGES; s++) begin
       stage_target[s] <= stage_target[s-1];
       stage_line[s] <= stage_line[s-1];
     end
   end
 
-  // Add the intercept
+  // Hold the product and its line's intercept, then add them
   assign result_slot = {!edge_upper, mac_out_tag[1:0]};
 
   always_ff @(posedge clk) begin
-    q_scaled <= mac_result + 31'(signed'(intercept[result_slot]));
+    product <= mac_result;
+    held_intercept <= intercept[result_slot];
+  end
+
+  always_ff @(posedge clk) begin
+    q_scaled <= product + 31'(signed'(held_intercept));
   end
 
   // Index Q in steps of 1/32; beyond the table the term is zero
@@ -204,10 +216,10 @@ module eom_fusion (
   always_ff @(posedge clk) begin
     if (q_scaled[30]) begin
       tail_index <= '0;
-      zero_term <= !use_line[{!edge_upper, stage_line[0]}];
+      zero_term <= !use_line[{!edge_upper, stage_line[1]}];
     end else begin
       tail_index <= q_high[8:0];
-      zero_term <= (q_high >= 18'(TAIL_SIZE)) || !use_line[{!edge_upper, stage_line[0]}];
+      zero_term <= (q_high >= 18'(TAIL_SIZE)) || !use_line[{!edge_upper, stage_line[1]}];
     end
   end
 
@@ -217,13 +229,16 @@ module eom_fusion (
     .value (tail_value)
   );
 
-  // Add target and weight
-  assign target_code = targets[16*stage_target[1] +: 16];
+  // Select target and weight, then add them
+  always_ff @(posedge clk) begin
+    target_code <= targets[16*stage_target[1] +: 16];
+    line_weight <= weight[stage_line[1]];
+  end
 
   always_ff @(posedge clk) begin
     held_tail <= tail_value;
     held_zero[0] <= zero_term;
-    bias <= {2'b00, target_code} + 18'(signed'(weight[stage_line[1]]));
+    bias <= {2'b00, target_code} + 18'(signed'(line_weight));
   end
 
   // Subtract the tail level
@@ -238,25 +253,32 @@ module eom_fusion (
     .value (exp_value)
   );
 
-  assign shift_amount = 10'(-signed'(exponent[17:8]));
-
+  // Decode the right shift -(exponent >> 8) one-hot; none is set for a zero term
   always_ff @(posedge clk) begin
-    if (held_zero[1]) begin
-      term <= '0;
-    end else if (!exponent[17] && exponent[16:8] != '0) begin
-      term <= TERM_SATURATED;
-    end else if (shift_amount > 10'd16) begin
-      term <= '0;
-    end else begin
-      term <= 18'(exp_value >> shift_amount[4:0]);
+    held_exp <= exp_value;
+    term_saturated <= !held_zero[1] && !exponent[17] && exponent[16:8] != '0;
+    for (int k = 0; k <= 16; k++) begin
+      shift_select[k] <= !held_zero[1] && (exponent[17:8] == 10'(-k));
     end
   end
 
-  // Sum a target's four terms
-  assign total = ((stage_line[4] == 2'd0) ? 20'd0 : running) + 20'(term);
+  // Shift the fraction
+  always_comb begin
+    shifted = '0;
+    for (int k = 0; k <= 16; k++) begin
+      shifted = shifted | (shift_select[k] ? held_exp >> k : 17'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[4]) begin
+    term <= term_saturated ? TERM_SATURATED : 18'(shifted);
+  end
+
+  // Sum a target's four terms
+  assign total = ((stage_line[STAGES-1] == 2'd0) ? 20'd0 : running) + 20'(term);
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[STAGES-1]) begin
       running <= total;
     end
   end

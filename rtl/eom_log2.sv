@@ -11,6 +11,8 @@ module eom_log2 (
   logic [4:0]  held_exponent;
   logic [6:0]  held_mantissa;
   logic [7:0]  fraction;
+  logic [4:0]  result_exponent;
+  logic [7:0]  result_fraction;
 
   // Find the leading one
   always_comb begin
@@ -36,6 +38,12 @@ module eom_log2 (
     .value (fraction)
   );
 
-  assign result = {held_exponent, fraction};
+  // Register the fraction
+  always_ff @(posedge clk) begin
+    result_exponent <= held_exponent;
+    result_fraction <= fraction;
+  end
+
+  assign result = {result_exponent, result_fraction};
 
 endmodule

@@ -23,19 +23,21 @@ module eom_mac #(
 
   localparam int DIGITS = (B_WIDTH + 2) / 2;
 
-  logic [2*DIGITS:0]     b_extended;
+  logic [2*DIGITS:0]       b_extended;
   logic [DIGITS*WIDTH-1:0] rows;
-  logic [DIGITS:0]       negate;
-  logic [WIDTH-1:0]      tree_sum;
-  logic [WIDTH-1:0]      tree_carry;
-  logic [1:0]            valid_stage;
-  logic [1:0]            clear_stage;
-  logic [1:0]            index_stage;
-  logic [TAG_W-1:0]      tag_stage [2];
-  logic [WIDTH-1:0]      addend;
-  logic [WIDTH-1:0]      last_sum;
-  logic [WIDTH-1:0]      last_carry;
-  logic [WIDTH-1:0]      result;
+  logic [DIGITS:0]         negate;
+  logic [WIDTH-1:0]        tree_sum;
+  logic [WIDTH-1:0]        tree_carry;
+  logic [2:0]              valid_stage;
+  logic [1:0]              clear_stage;
+  logic [1:0]              index_stage;
+  logic [TAG_W-1:0]        tag_stage [3];
+  logic [WIDTH-1:0]        saved_sum [2];
+  logic [WIDTH-1:0]        saved_carry [2];
+  logic [WIDTH-1:0]        addend_sum;
+  logic [WIDTH-1:0]        addend_carry;
+  logic [WIDTH-1:0]        next_sum;
+  logic [WIDTH-1:0]        next_carry;
 
   // Extend B for the digits
   assign b_extended = {{(2*DIGITS-B_WIDTH){1'b0}}, in_b, 1'b0};
@@ -69,43 +71,50 @@ module eom_mac #(
     if (rst) begin
       valid_stage <= '0;
     end else begin
-      valid_stage <= {valid_stage[0], in_valid};
+      valid_stage <= {valid_stage[1:0], in_valid};
     end
     clear_stage <= {clear_stage[0], in_clear};
     index_stage <= {index_stage[0], in_index};
     tag_stage[0] <= in_tag;
     tag_stage[1] <= tag_stage[0];
+    tag_stage[2] <= tag_stage[1];
   end
 
-  // Add the accumulator
-  assign addend = clear_stage[1] ? '0 : (index_stage[1] ? acc1 : acc0);
+  // Add the accumulator, which stays in carry-save form
+  assign addend_sum = clear_stage[1] ? '0 : saved_sum[index_stage[1]];
+  assign addend_carry = clear_stage[1] ? '0 : saved_carry[index_stage[1]];
 
-  eom_compressor_3to2 #(.WIDTH(WIDTH)) u_accumulate (
+  eom_compressor_4to2 #(.WIDTH(WIDTH)) u_accumulate (
     .in0   (tree_sum),
     .in1   (tree_carry),
-    .in2   (addend),
-    .sum   (last_sum),
-    .carry (last_carry)
+    .in2   (addend_sum),
+    .in3   (addend_carry),
+    .sum   (next_sum),
+    .carry (next_carry)
   );
 
-  assign result = last_sum + last_carry;
-
   always_ff @(posedge clk) begin
-    if (valid_stage[1] && !index_stage[1]) begin
-      acc0 <= result;
+    for (int j = 0; j < 2; j++) begin
+      if (valid_stage[1] && index_stage[1] == 1'(j)) begin
+        saved_sum[j] <= next_sum;
+        saved_carry[j] <= next_carry;
+      end
     end
-    if (valid_stage[1] && index_stage[1]) begin
-      acc1 <= result;
-    end
+  end
+
+  // Resolve both accumulators every cycle; each changes only a cycle after its rows
+  always_ff @(posedge clk) begin
+    acc0 <= saved_sum[0] + saved_carry[0];
+    acc1 <= saved_sum[1] + saved_carry[1];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= valid_stage[1];
+      out_valid <= valid_stage[2];
     end
-    out_tag <= tag_stage[1];
+    out_tag <= tag_stage[2];
   end
 
   assign busy = in_valid || (|valid_stage);
