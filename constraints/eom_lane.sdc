@@ -102,7 +102,7 @@ set write_pointer_sync [get_pins {u_write_pointer_sync.u_sync.stage[0]*/D}]
 set_max_delay 600 -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
 set_false_path -hold -from $write_pointer -to $write_pointer_sync
 set read_pointer [get_cells {u_buffer_read.read_gray*}]
-set read_pointer_sync [get_pins {u_read_pointer_sync.u_sync.stage[0]*/D}]
+set read_pointer_sync [get_pins {u_read_pointer_sync.stage[0]*/D}]
 set_max_delay 600 -ignore_clock_latency -from $read_pointer -to $read_pointer_sync
 set_false_path -hold -from $read_pointer -to $read_pointer_sync
 
