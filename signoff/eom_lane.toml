@@ -1,0 +1,100 @@
+# eom_lane sign-off configuration
+include = "signoff/eom_lane.limits.toml"
+design = "designs/eom_lane.json"
+
+[files]
+synth = "build/eom_lane/synth.v"
+def = "build/eom_lane/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eom_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eom_lane.sdc"]
+
+# Lane port budgets, which the limits leave to the project
+[[timing.port]]
+name = "mon*"
+input_ns = [0.0, 0.48]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+against = "pin"
+
+[[timing.port]]
+name = "phase*"
+output_ns = [0.0, 0.54]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+against = "pin"
+
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.0, 0.3545]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "sts_*"
+output_ns = [0.0, 0.3545]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "spill_*"
+output_ns = [0.0, 0.3545]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[routing]
+top_supply_layer = "M5"
+
+# The lane's bench is the top's, so its memories need their models here too
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n"]
+modes = ["func"]
+reason = "raw asynchronous resets, each sampled by an eom_reset_sync on both clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer_write.write_gray", "u_buffer_read.read_gray"]
+reason = "Gray pointers of the elastic buffer, each into a three-stage eom_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ports_core.enable", "u_phase_request.request", "u_phase_apply.done", "u_reset_core.link_rst", "u_reset_rx.rx_half_reset"]
+reason = "lane enable, phase request and done toggles, and the two reset halves of the crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_buffer_write.storage", "u_phase_request.code_hold", "u_phase_apply.applied_tag"]
+reason = "buffer entries and the held phase code and tag, read only after the synchronized pointer or toggle shows them"
