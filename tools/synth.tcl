@@ -42,8 +42,9 @@ if {[llength $gates]} {
 }
 
 # Build for the block's clocks
+# The inner stages guide the equivalence check and leave the netlist as it is.
 read_sdc -read_dir /opt/signoff [dict get $option sdc]
-synthesize -effort high
+synthesize -effort high -stages $out/stages
 
 # Write reports and the netlist
 report_results > $out/synth_results.txt
