@@ -22,11 +22,36 @@ TARGETS = {
         "scan_chains": 5,
         "macros": {},
     },
+    "elara_eom": {
+        "utilization_pct": 62.0,
+        "slvt_pct": 35.0,
+        "taller_than_wide": False,
+        # The PLL takes the north-east corner: 40% of the width, half the height
+        "notch": {"corner": "north-east", "width_share": 0.40, "height_share": 0.50, "tolerance": 0.01},
+        "pins": {
+            "west": ["core_clk", "core_rst_n", "apb_*", "irq", "scan_*"],
+            "south": ["rx_clk*", "rx_rst_n*", "mon*", "phase*"],
+        },
+        # Each lane's ports stand under that lane
+        "pins_under": {"port": r"(?:rx_clk|rx_rst_n|mon|phase)(\d+)(?:_.*)?", "macro": r"u_lane\\?\[(\d+)\\?\]"},
+        "scan_chains": 5,
+        "lane_chains": {"master": "eom_lane", "count": 40},
+        # Instance name, orientation in DEF terms (R0 is N, MY is FN), count
+        "macros": {
+            r"u_lane\\?\[\d+\\?\]": ("N", 8),
+            r"u_result_table\.u_ram": ("N", 1),
+            r"u_hist_bank\\?\[\d+\\?\]\.u_bank\\?\[0\\?\]\.u_ram": ("FN", 8),
+            r"u_hist_bank\\?\[\d+\\?\]\.u_bank\\?\[1\\?\]\.u_ram": ("N", 8),
+        },
+        "channels": {"master": "eom_lane", "max_um": 10.0},
+    },
 }
 
 FILL_PREFIXES = ("FILLER", "DECAP")
 FLOP_PATTERN = re.compile(r"^(DFF|SDF)")
 SCAN_PATTERN = re.compile(r"^SDF[HL]x")
+BUFFER_PATTERN = re.compile(r"^BUFx")
+ROTATED = ("E", "W", "FE", "FW")
 
 
 def read_settings(folder):
@@ -108,6 +133,11 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [float(word) for word in words if re.match(r"^-?\d+(\.\d+)?$", word)]
                 layout["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+                points = list(zip(numbers[0::2], numbers[1::2]))
+                if len(points) == 2:
+                    (x0, y0), (x1, y1) = points
+                    points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+                layout["die_polygon"] = points
             elif words[0] == "ROW":
                 layout["rows"].append(words)
 
@@ -168,10 +198,66 @@ class Checks:
             self.failed += 1
 
 
-def nearest_edge(point, die):
+def polygon_area(points):
+    return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
+
+
+def polygon_edges(points):
+    """Edges of a rectilinear polygon, each with the side of the outline it faces."""
+    clockwise = sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1])) < 0
+    edges = []
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        if x0 == x1:
+            side = "east" if (y1 > y0) != clockwise else "west"
+        else:
+            side = "north" if (x1 < x0) != clockwise else "south"
+        edges.append(((x0, y0), (x1, y1), side))
+    return edges
+
+
+def inset_polygon(points, margin):
+    """The rectilinear polygon moved in by a margin on every edge."""
+    edges = polygon_edges(points)
+    shift = {"west": (margin, 0), "east": (-margin, 0), "south": (0, margin), "north": (0, -margin)}
+    inset = []
+    for index, (x, y) in enumerate(points):
+        before, after = edges[index - 1][2], edges[index][2]
+        dx = shift[before][0] + shift[after][0]
+        dy = shift[before][1] + shift[after][1]
+        inset.append((x + dx, y + dy))
+    return inset
+
+
+def inside(point, polygon):
+    """True when the point lies in the polygon or on its outline."""
     x, y = point
-    gaps = {"west": x - die[0], "south": y - die[1], "east": die[2] - x, "north": die[3] - y}
-    return min(gaps, key=gaps.get)
+    crossings = 0
+    for (x0, y0), (x1, y1) in zip(polygon, polygon[1:] + polygon[:1]):
+        if min(x0, x1) - 1e-6 <= x <= max(x0, x1) + 1e-6 and min(y0, y1) - 1e-6 <= y <= max(y0, y1) + 1e-6:
+            return True
+        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def nearest_edge(point, edges):
+    x, y = point
+    best = None
+    for (x0, y0), (x1, y1), side in edges:
+        dx = max(min(x0, x1) - x, 0, x - max(x0, x1))
+        dy = max(min(y0, y1) - y, 0, y - max(y0, y1))
+        distance = (dx * dx + dy * dy) ** 0.5
+        if best is None or distance < best[0]:
+            best = (distance, side)
+    return best[1]
+
+
+def component_box(component, sizes):
+    x, y, orientation = component["placed"]
+    width, height = sizes[component["master"]]
+    if orientation in ROTATED:
+        width, height = height, width
+    return x, y, x + width, y + height
 
 
 def main():
@@ -180,6 +266,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--flow", help="folder of the block's flow scripts (default flow/BLOCK)")
     parser.add_argument("--limits", help="the block's limits file (default signoff/BLOCK.limits.toml)")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hard macro beyond the kit's (repeat)")
     arguments = parser.parse_args()
 
     targets = TARGETS[arguments.block]
@@ -195,41 +282,69 @@ def main():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef"))
     lefs += [os.path.join(platform, f"{macro}.lef") for macro in settings.get("macros", []) if macro]
+    lefs += arguments.lef
     sizes, classes = read_lef_sizes(lefs)
     dbu = layout["dbu"]
     die = tuple(value / dbu for value in layout["die"])
+    die_polygon = [(x / dbu, y / dbu) for x, y in layout["die_polygon"]]
+    edges = polygon_edges(die_polygon)
     components = layout["components"]
+    blocks = {name: c for name, c in components.items() if classes.get(c["master"], "").startswith("BLOCK")}
 
     # Die shape
     width, height = die[2] - die[0], die[3] - die[1]
     if targets["taller_than_wide"]:
         checks.report("die_shape", height > width, f"{width:.2f} x {height:.2f} um (width x height)")
+    notch = targets.get("notch")
+    if notch:
+        # The outline is the bounding box less one corner: six corners, one of them inside
+        corner_x, corner_y = die[2], die[3]
+        inner = [(x, y) for x, y in die_polygon if die[0] < x < die[2] and die[1] < y < die[3]]
+        good = len(die_polygon) == 6 and len(inner) == 1 and (corner_x, corner_y) not in die_polygon
+        detail = f"{len(die_polygon)} corners"
+        if good:
+            notch_width = (die[2] - inner[0][0]) / width
+            notch_height = (die[3] - inner[0][1]) / height
+            good = (abs(notch_width - notch["width_share"]) <= notch["tolerance"]
+                    and abs(notch_height - notch["height_share"]) <= notch["tolerance"])
+            detail += (f", {notch['corner']} notch {die[2] - inner[0][0]:.3f} x {die[3] - inner[0][1]:.3f} um,"
+                       f" {100 * notch_width:.1f}% of the width and {100 * notch_height:.1f}% of the height"
+                       f" (planned {100 * notch['width_share']:.0f}% and {100 * notch['height_share']:.0f}%)")
+        checks.report("die_outline", good, f"{detail}, {polygon_area(die_polygon):.1f} um2 against a {width * height:.1f} um2 box")
 
     # Placement
     unplaced = [name for name, component in components.items() if component["placed"] is None]
     checks.report("placed", not unplaced and bool(components),
                   f"{len(components)} instances, {len(unplaced)} unplaced" + (f", such as {unplaced[0]}" if unplaced else ""))
 
-    # Utilization: cells, taps and macros over the rows, as sign-off counts it
+    # Utilization: standard cells and taps over the rows, which leave out
+    # the notch of an L-shaped core and the macros with their keep-outs
     site_width = None
-    boxes = []
+    row_area = 0.0
+    row_boxes = []
     for words in layout["rows"]:
         site, x, y = words[2], float(words[3]) / dbu, float(words[4]) / dbu
         count, step = int(words[7]), float(words[11]) / dbu
         site_width, site_height = sizes[site]
-        boxes.append((x, y, x + count * step, y + site_height))
-    if boxes:
-        core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        row_area += count * step * site_height
+        row_boxes.append((x, y, x + count * step, y + site_height))
     missing = sorted({component["master"] for component in components.values() if component["master"] not in sizes})
     if missing or site_width is None:
         checks.report("utilization", False, f"no LEF size for {', '.join(missing[:5]) or 'the rows'}")
     else:
-        core_area = (core[2] - core[0]) * (core[3] - core[1])
-        area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values()
-                   if not c["master"].startswith(FILL_PREFIXES))
-        utilization = 100.0 * area / core_area
-        checks.report("utilization", utilization <= targets["utilization_pct"],
-                      f"{utilization:.2f}% of {core_area:.1f} um2 (at most {targets['utilization_pct']}%)")
+        area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for name, c in components.items()
+                   if name not in blocks and not c["master"].startswith(FILL_PREFIXES))
+        utilization = 100.0 * area / row_area
+        margin = min(box[1] for box in row_boxes) - die[1]
+        core = inset_polygon(die_polygon, margin)
+        core_area = polygon_area(core)
+        macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in blocks.values())
+        box_area = (width - 2 * margin) * (height - 2 * margin)
+        detail = f"{utilization:.2f}% of {row_area:.1f} um2 of rows (at most {targets['utilization_pct']}%)"
+        if blocks or len(core) > 4:
+            detail += (f"; core {core_area:.1f} um2 inside a {margin:.2f} um margin (its bounding box {box_area:.1f} um2),"
+                       f" {macro_area:.1f} um2 of it macros, cells and macros {100 * (area + macro_area) / core_area:.2f}% of it")
+        checks.report("utilization", utilization <= targets["utilization_pct"], detail)
 
     # Threshold mix
     cells = [c["master"] for c in components.values()
@@ -252,11 +367,34 @@ def main():
         if pin["placed"] is None:
             wrong.append(f"{name} unplaced")
             continue
-        side = nearest_edge((pin["placed"][0] / dbu, pin["placed"][1] / dbu), die)
+        side = nearest_edge((pin["placed"][0] / dbu, pin["placed"][1] / dbu), edges)
         if side not in wanted:
             wrong.append(f"{name} on {side}, wanted {'/'.join(wanted) or 'no side'}")
     checks.report("pin_sides", bool(signal_pins) and not wrong,
                   f"{len(signal_pins)} pins, {len(wrong)} misplaced" + (f": {'; '.join(wrong[:5])}" if wrong else ""))
+
+    # Ports under their own lane
+    under = targets.get("pins_under")
+    if under:
+        spans = {}
+        for name, block in blocks.items():
+            match = re.fullmatch(under["macro"], name)
+            if match and block["placed"]:
+                box = component_box({"master": block["master"], "placed": (block["placed"][0] / dbu, block["placed"][1] / dbu, block["placed"][2])}, sizes)
+                spans[match.group(1)] = (box[0], box[2])
+        astray = []
+        count = 0
+        for name, pin in signal_pins.items():
+            match = re.fullmatch(under["port"], name)
+            if not match or pin["placed"] is None:
+                continue
+            count += 1
+            x = pin["placed"][0] / dbu
+            span = spans.get(match.group(1))
+            if span is None or not span[0] <= x <= span[1]:
+                astray.append(f"{name} at x = {x:.3f}" + (f", lane from {span[0]:.3f} to {span[1]:.3f}" if span else ", no such lane"))
+        checks.report("pins_under_lane", count > 0 and not astray,
+                      f"{count} lane ports, {len(astray)} outside their lane's span" + (f": {'; '.join(astray[:3])}" if astray else ""))
 
     # Routing layers, in the settings and in the layout
     top_layer = limits["routing"]["top_layer"]
@@ -269,17 +407,16 @@ def main():
     checks.report("layers_used", not above,
                   f"pins and wires on {', '.join(sorted(layout['wire_layers'])) or 'no layer'}, top layer {top_layer}")
 
-    # Macros: orientation and keep-out
-    blocks = {name: c for name, c in components.items() if classes.get(c["master"], "").startswith("BLOCK")}
+    # Macros: orientation, channels and keep-out
     if not targets["macros"]:
         checks.report("macros", not blocks, f"{len(blocks)} macros, none planned")
     else:
-        for pattern, orientations in targets["macros"].items():
-            found = {name: c for name, c in blocks.items() if fnmatch.fnmatchcase(name, pattern)}
+        for pattern, (orientation, planned) in targets["macros"].items():
+            found = {name: c for name, c in blocks.items() if re.fullmatch(pattern, name)}
             bad = [f"{name} {c['placed'][2] if c['placed'] else 'unplaced'}" for name, c in found.items()
-                   if not c["placed"] or c["placed"][2] not in orientations]
-            checks.report(f"macro_orientation {pattern}", bool(found) and not bad,
-                          f"{len(found)} found, {len(bad)} wrong" + (f": {'; '.join(bad[:3])}" if bad else ""))
+                   if not c["placed"] or c["placed"][2] != orientation]
+            checks.report(f"macro_orientation {pattern}", len(found) == planned and not bad,
+                          f"{len(found)} found of {planned}, {len(bad)} not {orientation}" + (f": {'; '.join(bad[:3])}" if bad else ""))
         halo = float(settings.get("macro_halo", 0))
         crowded = []
         for name, block in blocks.items():
@@ -287,17 +424,52 @@ def main():
                 continue
             bx, by = block["placed"][0] / dbu, block["placed"][1] / dbu
             bw, bh = sizes[block["master"]]
-            if block["placed"][2] in ("E", "W", "FE", "FW"):
+            if block["placed"][2] in ROTATED:
                 bw, bh = bh, bw
             for other, cell in components.items():
                 if other in blocks or not cell["placed"] or cell["master"] not in sizes:
                     continue
                 x, y = cell["placed"][0] / dbu, cell["placed"][1] / dbu
                 w, h = sizes[cell["master"]]
-                if x < bx + bw + halo and x + w > bx - halo and y < by + bh + halo and y + h > by - halo:
+                # Cells that only touch the keep-out's edge are outside it
+                if (x < bx + bw + halo - 1e-6 and x + w > bx - halo + 1e-6
+                        and y < by + bh + halo - 1e-6 and y + h > by - halo + 1e-6):
                     crowded.append(f"{other} by {name}")
         checks.report("macro_keepout", not crowded,
                       f"halo {halo} um, {len(crowded)} cells inside" + (f": {'; '.join(crowded[:3])}" if crowded else ""))
+
+    # Channels between the lanes and under the PLL
+    channels = targets.get("channels")
+    if channels:
+        lanes = sorted(component_box({"master": c["master"], "placed": (c["placed"][0] / dbu, c["placed"][1] / dbu, c["placed"][2])}, sizes)
+                       for c in blocks.values() if c["master"] == channels["master"] and c["placed"])
+        gaps = [right[0] - left[2] for left, right in zip(lanes, lanes[1:])]
+        good = len(lanes) > 1 and all(0 < gap <= channels["max_um"] for gap in gaps)
+        checks.report("lane_channels", good,
+                      f"{len(gaps)} channels of {', '.join(f'{gap:.3f}' for gap in sorted({round(gap, 3) for gap in gaps}))} um"
+                      f" (at most {channels['max_um']} um)")
+        edge_margin = float(settings.get("edge", 0))
+        pll = []
+        for box in lanes:
+            above = [min(y0, y1) for (x0, y0), (x1, y1), side in edges
+                     if side == "north" and y0 > box[3] and min(x0, x1) < box[2] and max(x0, x1) > box[0]]
+            if above:
+                pll.append(min(above) - edge_margin - box[3])
+        under_notch = [gap for gap in pll if gap < height / 2]
+        checks.report("pll_channel", bool(under_notch) and all(0 < gap <= channels["max_um"] for gap in under_notch),
+                      f"{len(under_notch)} lanes under the notch, channel {', '.join(f'{gap:.3f}' for gap in sorted({round(gap, 3) for gap in under_notch})) or 'none'} um"
+                      f" inside a {edge_margin} um margin (at most {channels['max_um']} um)")
+
+    # Nothing outside the outline, such as in the PLL notch
+    outside = []
+    for name, component in components.items():
+        if not component["placed"] or component["master"] not in sizes:
+            continue
+        box = component_box({"master": component["master"], "placed": (component["placed"][0] / dbu, component["placed"][1] / dbu, component["placed"][2])}, sizes)
+        if not all(inside(corner, die_polygon) for corner in ((box[0], box[1]), (box[2], box[1]), (box[2], box[3]), (box[0], box[3]))):
+            outside.append(name)
+    checks.report("inside_outline", not outside,
+                  f"{len(outside)} instances outside the {len(die_polygon)}-corner die" + (f", such as {outside[0]}" if outside else ""))
 
     # Scan flip-flops
     flops = {name: c["master"] for name, c in components.items() if FLOP_PATTERN.match(c["master"])}
@@ -306,7 +478,8 @@ def main():
                   f"{len(flops) - len(plain)} of {len(flops)} flip-flops are scan flip-flops"
                   + (f", not {plain[0]} ({flops[plain[0]]})" if plain else ""))
 
-    # Scan chains: from each scan input, through SI and QN, to a scan output
+    # Scan chains: from each scan input, through SI and QN, buffers and
+    # lanes, to a scan output
     pin_net = {}
     for net, members in layout["nets"].items():
         for member in members:
@@ -320,25 +493,41 @@ def main():
     checks.report("scan_inputs", bool(scan_flops) and not floating,
                   f"{len(scan_flops) - len(floating)} of {len(scan_flops)} scan flip-flops have SI and SE connected"
                   + (f", not {floating[0]}" if floating else ""))
+    lane_master = targets.get("lane_chains", {}).get("master")
     chains = []
+    through_lanes = []
     for port in sorted(name for name in signal_pins if name.startswith("scan_in")):
-        net, length, seen = pin_net.get(("PIN", port)), 0, set()
+        net, length, seen, lane = pin_net.get(("PIN", port)), 0, set(), None
         while net and net not in seen:
             seen.add(net)
             ends = [name for name in port_of_net.get(net, []) if name.startswith("scan_out")]
             if ends:
-                chains.append((port, ends[0], length))
+                (through_lanes if lane else chains).append((port, ends[0], length))
                 break
-            steps = [inst for inst, pin in readers.get(net, []) if pin == "SI"]
+            steps = [(inst, pin) for inst, pin in readers.get(net, [])
+                     if pin == "SI"
+                     or (pin == "A" and BUFFER_PATTERN.match(components.get(inst, {}).get("master", "")))
+                     or (lane_master and components.get(inst, {}).get("master") == lane_master and pin.startswith("scan_in"))]
             if len(steps) != 1:
                 break
-            length += 1
-            net = pin_net.get((steps[0], "QN"))
+            inst, pin = steps[0]
+            if pin == "SI":
+                length += 1
+                net = pin_net.get((inst, "QN"))
+            elif pin == "A":
+                net = pin_net.get((inst, "Y"))
+            else:
+                lane = inst
+                net = pin_net.get((inst, pin.replace("scan_in", "scan_out")))
     stitched = sum(length for _, _, length in chains)
     looped = sum(1 for name in scan_flops if (name, "SI") in pin_net and pin_net[(name, "SI")] == pin_net.get((name, "QN")))
     checks.report("scan_chains", len(chains) == targets["scan_chains"] and stitched == len(scan_flops),
                   f"{len(chains)} chains of {[length for _, _, length in chains]} flip-flops, {stitched} of"
                   f" {len(scan_flops)} stitched, {targets['scan_chains']} planned ({looped} hold SI on their own QN)")
+    if lane_master:
+        planned = targets["lane_chains"]["count"]
+        checks.report("lane_scan_chains", len(through_lanes) == planned,
+                      f"{len(through_lanes)} of {planned} lane chains joined from scan_in to scan_out through their lane")
 
     print(f"{checks.passed} passed, {checks.failed} failed", flush=True)
     return 0 if checks.failed == 0 else 1
