@@ -24,6 +24,12 @@ Lane partition
 The lane is hardened once and placed eight times. It is taller than wide, so
 that eight of them make a short die.
 
+The placement script fences the rx side, the whole elastic buffer and both
+pointer synchronizers into a band along the south edge, and the scanner and
+core-side boundary registers into a band along the north edge. Each band
+spans the core and is as deep as its registers and their first two levels of
+gates take at 65% density, and the counter array fills the core between them.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
