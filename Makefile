@@ -74,11 +74,11 @@ ci:
 check-function-eom_lane check-function-elara_eom: check-function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.function
 
-check-early-eom_lane: $(BUILD)/eom_lane/placed.def
-	signoff run signoff/eom_lane.toml --early $< -j $(SIGNOFF_CORES)
+check-early-eom_lane: $(BUILD)/eom_lane/placed.odb
+	signoff run signoff/eom_lane.toml --early $(basename $<).def -j $(SIGNOFF_CORES)
 
-check-early-elara_eom: $(BUILD)/top_flow/placed.def
-	signoff run signoff/elara_eom.toml --early $< -j $(SIGNOFF_CORES)
+check-early-elara_eom: $(BUILD)/top_flow/placed.odb
+	signoff run signoff/elara_eom.toml --early $(basename $<).def -j $(SIGNOFF_CORES)
 
 # Flow checks
 # The pattern check-% above takes any other name, so each check has a rule of its own.

@@ -102,11 +102,16 @@ if {$mode eq "shift"} {
 # Asynchronous resets
 # Each raw reset enters only the first stages of synchronizers, here or in
 # the lanes, so it gets a 600 ps bound and no hold check. The input delays
-# only give the ports a clock, and the bound replaces the cycle.
-set_input_delay -clock $core_clock 0 [get_ports core_rst_n]
-set_input_delay -clock $apb_clock 0 [get_ports apb_presetn]
+# only give the ports a clock, and the bound replaces the cycle. In shift
+# mode the resets are held steady like the scan inputs and get their budget.
+set reset_delay 0
+if {$mode eq "shift"} {
+    set reset_delay 5000
+}
+set_input_delay -clock $core_clock $reset_delay [get_ports core_rst_n]
+set_input_delay -clock $apb_clock $reset_delay [get_ports apb_presetn]
 foreach lane $lanes {
-    set_input_delay -clock $rx_clock($lane) 0 [get_ports rx_rst_n$lane]
+    set_input_delay -clock $rx_clock($lane) $reset_delay [get_ports rx_rst_n$lane]
 }
 set reset_ports [get_ports {core_rst_n apb_presetn rx_rst_n*}]
 set_max_delay 600 -ignore_clock_latency -from $reset_ports

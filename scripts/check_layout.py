@@ -185,12 +185,35 @@ def layer_number(name):
     return int(match.group(1)) if match else None
 
 
+def read_pending(path):
+    """Project rows of the pending list: key, then reason; keys with a colon are the sign-off command's."""
+    pending = {}
+    if not os.path.exists(path):
+        return pending
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                pending[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return pending
+
+
 class Checks:
-    def __init__(self):
+    def __init__(self, block, pending):
+        self.block = block
+        self.pending = pending
         self.passed = 0
         self.failed = 0
+        self.open = 0
 
     def report(self, name, good, detail):
+        key = f"{self.block}.layout.{name}"
+        if not good and key in self.pending:
+            print(f"check {name}: PENDING {detail}; listed as {key}: {self.pending[key]}", flush=True)
+            self.open += 1
+            return
+        if good and key in self.pending:
+            print(f"check {name}: note: pending row {key} is no longer needed", flush=True)
         print(f"check {name}: {'PASS' if good else 'FAIL'} {detail}", flush=True)
         if good:
             self.passed += 1
@@ -267,12 +290,14 @@ def main():
     parser.add_argument("--flow", help="folder of the block's flow scripts (default flow/BLOCK)")
     parser.add_argument("--limits", help="the block's limits file (default signoff/BLOCK.limits.toml)")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hard macro beyond the kit's (repeat)")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="pending list; a failing item listed as BLOCK.layout.NAME stays open and does not fail")
     arguments = parser.parse_args()
 
     targets = TARGETS[arguments.block]
     flow = arguments.flow or os.path.join("flow", arguments.block)
     limits_path = arguments.limits or os.path.join("signoff", f"{arguments.block}.limits.toml")
-    checks = Checks()
+    checks = Checks(arguments.block, read_pending(arguments.pending))
 
     print(f"reading {arguments.def_path}", flush=True)
     layout = read_def(arguments.def_path)
@@ -529,7 +554,7 @@ def main():
         checks.report("lane_scan_chains", len(through_lanes) == planned,
                       f"{len(through_lanes)} of {planned} lane chains joined from scan_in to scan_out through their lane")
 
-    print(f"{checks.passed} passed, {checks.failed} failed", flush=True)
+    print(f"{checks.passed} passed, {checks.failed} failed, {checks.open} pending", flush=True)
     return 0 if checks.failed == 0 else 1
 
 

@@ -6,7 +6,7 @@ import sys
 import time
 from pathlib import Path
 
-# steps in order, each a make target
+# steps in order, each a make target; a bad-input target must fail
 STEPS = [
     ("function checks, lane", "check-function-eom_lane"),
     ("function checks, top", "check-function-elara_eom"),
@@ -17,6 +17,9 @@ STEPS = [
     ("floorplan and scan targets", "check-floorplan"),
     ("flow reports against the pending list", "check-flow"),
     ("equivalence of the last netlists", "check-equiv"),
+    ("layout check on a bad top", "check-floorplan-bad"),
+    ("flow check on bad reports", "check-flow-bad"),
+    ("equivalence on a netlist with a swapped gate", "check-equiv-bad"),
 ]
 
 
@@ -35,12 +38,15 @@ def main():
         with open(log, "w") as out:
             result = subprocess.run(["make", target], stdout=out, stderr=subprocess.STDOUT)
         minutes = (time.time() - start) / 60
-        if result.returncode == 0:
+        expected = 1 if target.endswith("-bad") else 0
+        if (result.returncode != 0) == bool(expected):
             passed.append(target)
-            print(f"ci:   passed in {minutes:.1f} min", flush=True)
+            verdict = "failed as it must" if expected else "passed"
+            print(f"ci:   {verdict} in {minutes:.1f} min", flush=True)
         else:
             failed.append(target)
-            print(f"ci:   FAILED in {minutes:.1f} min, exit {result.returncode}; last lines of {log}:", flush=True)
+            wrong = "PASSED a bad input" if expected else f"FAILED, exit {result.returncode}"
+            print(f"ci:   {wrong} in {minutes:.1f} min; last lines of {log}:", flush=True)
             tail = log.read_text(errors="replace").splitlines()[-25:]
             for line in tail:
                 print(f"ci:   | {line}", flush=True)

@@ -17,7 +17,6 @@ sdc = ["constraints/elara_eom.sdc"]
 # The interrupt is an apb_clk output like apb_prdata
 [[timing.port]]
 name = "irq"
-modes = ["func"]
 output_ns = [0.0, 2.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
@@ -47,9 +46,9 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
 [[timing.port]]
-name = "rx_rst_n*"
+name = "*rst*n*"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 

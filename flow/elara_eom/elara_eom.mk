@@ -45,14 +45,14 @@ $(elara_eom_BUILD)/floorplan.stamp: $(elara_eom_BUILD)/synth.v lane-views-elara_
 	@$(call stamp,$(tool_versions),$< $(elara_eom_LANE)/* $(elara_eom_FLOW) constraints/elara_eom.sdc \
 		$(addprefix flow/elara_eom/,floorplan.tcl pdn.tcl))
 
-$(elara_eom_BUILD)/floorplan.odb $(elara_eom_BUILD)/floorplan.def: $(elara_eom_BUILD)/floorplan.stamp
+$(elara_eom_BUILD)/floorplan.odb $(elara_eom_BUILD)/floorplan.def &: $(elara_eom_BUILD)/floorplan.stamp
 	BUILD_DIR=$(elara_eom_BUILD) $(call place_and_route,flow/elara_eom/floorplan.tcl,$(elara_eom_BUILD)/floorplan.log)
 
 # Placement
 $(elara_eom_BUILD)/placed.stamp: $(elara_eom_BUILD)/floorplan.odb FORCE
 	@$(call stamp,$(tool_versions),$< $(elara_eom_FLOW) constraints/elara_eom.sdc flow/elara_eom/place.tcl)
 
-$(elara_eom_BUILD)/placed.odb $(elara_eom_BUILD)/placed.def: $(elara_eom_BUILD)/placed.stamp
+$(elara_eom_BUILD)/placed.odb $(elara_eom_BUILD)/placed.def &: $(elara_eom_BUILD)/placed.stamp
 	BUILD_DIR=$(elara_eom_BUILD) $(call place_and_route,flow/elara_eom/place.tcl,$(elara_eom_BUILD)/place.log)
 
 # Feed points of the supplies, for the sign-off configuration

@@ -6,10 +6,6 @@ source flow/elara_eom/setup.tcl
 read_top_views
 read_verilog $netlist
 link_design $block
-if {$sdc_file ne ""} {
-    read_sdc $sdc_file
-    run_hook after_sdc
-}
 set top [ord::get_db_block]
 
 # Find the lanes and memories
@@ -95,6 +91,13 @@ if {$x > $notch_x - $edge} {
 
 # Swap in scan flip-flops
 puts "scan flip-flops: [swap_scan_flops scan_en]"
+
+# Read the constraints once the scan flip-flops stand, since the exceptions
+# name their pins
+if {$sdc_file ne ""} {
+    read_sdc $sdc_file
+    run_hook after_sdc
+}
 
 # Keep each read-modify-write unit just south of its bank pair
 # The fence takes the registers of the unit and of both bank ports of its

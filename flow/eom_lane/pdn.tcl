@@ -15,3 +15,8 @@ add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 pdngen
+
+# Check every supply
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -error_file $build_dir/reports/grid_$net.txt
+}
