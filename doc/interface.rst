@@ -401,7 +401,9 @@ cycle long.
 The top gives a lane up for a phase's deskew if ``sts_rx_reset`` is high
 in any cycle from the command to the answer, or if ``TIMEOUT`` core cycles
 pass without an answer. It still arms the lane, whose window then ends at
-once with its flag.
+once with its flag. After a give-up by the time-out the top commands the
+phase once more to the lanes that answered, so they see ``phase<i>_load``
+twice, and the start tag counts from their second answers.
 
 Every window that ``ctl_arm`` starts ends with exactly one
 ``sts_window_end`` followed by exactly one flush, which sends every row

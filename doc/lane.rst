@@ -68,13 +68,23 @@ Phase command
 -------------
 
 A phase command crosses to rx_clk by a toggle handshake. The core side takes
-``ctl_phase_load`` with ``ctl_phase_code``, holds the code and flips a request
-toggle. The rx side synchronizes the toggle in three stages. On the rx_clk
-edge after it sees the toggle change, it loads ``phase_code`` and raises
-``phase_load`` for one cycle. On that same edge the capture register takes a
-monitor word, and the tag of that word is the applied tag. The rx side holds
-it and flips a done toggle, which the core side synchronizes in three stages.
-The core side then pulses ``sts_phase_done`` with ``sts_phase_tag``.
+``ctl_phase_load`` with ``ctl_phase_code`` and ``ctl_phase_seq``, holds the
+code and the sequence bit, and flips a request toggle. The rx side
+synchronizes the toggle in three stages. On the rx_clk edge after it sees the
+toggle change, it loads ``phase_code`` and raises ``phase_load`` for one
+cycle. On that same edge the capture register takes a monitor word, and the
+tag of that word is the applied tag. The rx side holds it and flips a done
+toggle, which the core side synchronizes in three stages. The core side then
+pulses ``sts_phase_done`` with ``sts_phase_tag`` and, in ``sts_phase_seq``,
+the sequence bit of the command in flight. The sequence bit stays on the core
+side, since only one command is in flight at a time.
+
+A command that arrives while another is in flight is kept in a register on
+the core side, and a newer one overwrites it. When the command in flight
+returns, its answer is dropped if a command is kept, and the kept command
+crosses on the same edge. The lane therefore answers only the newest command
+that it has taken, with that command's sequence bit, and the top takes no
+other answer (:doc:`top`).
 
 .. list-table::
    :header-rows: 1
@@ -86,14 +96,25 @@ The core side then pulses ``sts_phase_done`` with ``sts_phase_tag``.
      - Dropped. No ``sts_phase_done`` follows. A command taken after the
        core half is out, while the rx half is still in reset, is applied
        when the rx half comes out.
-   * - ``ctl_phase_load`` while the previous command has not yet returned
-       ``sts_phase_done``
-     - Dropped. From the capture of ``ctl_phase_load`` to the launch of
-       ``sts_phase_done`` takes at most 6 rx_clk and 6 core_clk cycles
-       (11.5 ns), far shorter than any dwell.
-   * - A reset of either domain while a command is crossing
-     - The command either completes once or is lost, and both toggles
-       restart from zero.
+   * - ``ctl_phase_load`` while an earlier command has not yet returned
+     - Kept, in place of any command kept before. The command in flight
+       still reaches ``phase_load``, but its answer is dropped, and the kept
+       command crosses as soon as it returns. A command replaced while kept
+       never reaches ``phase_load``.
+   * - ``ctl_phase_load`` on the edge on which the command in flight returns
+     - The same. The answer is dropped and the new command crosses at once.
+   * - rx_clk stopped while a command is in flight
+     - No answer until rx_clk runs again. Commands taken meanwhile are kept
+       as above, so the one answer that follows is to the newest.
+   * - A reset of either domain while a command is crossing or kept
+     - The command in flight either completes once or is lost, a kept
+       command is lost, and both toggles restart from zero. A loss in an
+       rx reset is followed by ``sts_rx_reset``.
+
+One command takes at most 6 rx_clk and 6 core_clk cycles (11.5 ns) from the
+capture of ``ctl_phase_load`` to the launch of ``sts_phase_done``, far
+shorter than any dwell. A command kept behind another takes up to twice
+that.
 
 ``phase_code`` holds the last applied code and returns to 0 in reset,
 without a ``phase_load`` pulse.
@@ -495,5 +516,7 @@ The RTL checks these invariants in simulation:
   the rx half is out of reset. It is not bounded by step, because the reader
   can take two slots in one rx_clk cycle, and several while rx_clk is
   stopped.
+- The core side of the phase handshake sees the done toggle change only
+  while a command is in flight.
 - No counter sets its guard bit.
 - ``spill_valid`` is never high in two cycles in a row.

@@ -202,8 +202,7 @@ case of the top-level testbench.
        aborted and started again, and rx_clk2 runs again in the new
        deskew. The start tag comes from the new command's tag.
    * - ``bank_command_dropped``: the lane drops a command that arrives while
-       the previous one crosses, as the phase handshake in :doc:`lane` now
-       does. Same message
+       the previous one crosses. Same message
      - Lane 0 holds an unanswered command, drops the next one and, after a
        second restart, answers the first. Its sequence bit matches the third
        command, so the sequence bit alone does not help.
@@ -251,6 +250,11 @@ must state each of them.
   outside the phase's set.
 * ``START`` finds every register stage between the lanes and the top empty,
   because an APB write takes tens of core cycles to cross.
+
+The RTL follows the first two rules. The lane keeps the newest command and
+echoes its sequence bit (:doc:`lane`, "Phase command"), and the dwell
+controller takes only a matching answer and gives a lane up on
+``sts_rx_reset`` (:doc:`top`, "Sweeps and dwell control").
 
 What the models leave out
 -------------------------

@@ -86,12 +86,20 @@ ends. Each phase then goes through the steps below.
      - ``LANE_ENABLE`` is sampled into the phase's lane set. A lane that
        joins the set has ``ctl_enable`` raised, and the command waits 32
        core cycles so that the lane's clocks run. ``ctl_phase_load`` with
-       the phase code is then sent to every lane in the set.
+       the phase code is then sent to every lane in the set, and each of
+       those lanes' ``ctl_phase_seq`` bits is flipped with it.
    * - Deskew
-     - Each lane's ``sts_phase_tag`` is taken with its ``sts_phase_done``.
-       A lane that gives none within ``TIMEOUT`` core cycles of the
-       command, or that shows ``sts_rx_reset``, is given up for the deskew.
-       It is still armed, so that its window ends and flushes with its flag.
+     - Each lane's ``sts_phase_tag`` is taken with its ``sts_phase_done``
+       if ``sts_phase_seq`` equals the lane's ``ctl_phase_seq``, and any
+       other answer is ignored. A lane is given up for the deskew if it
+       shows ``sts_rx_reset`` in any cycle before its answer is taken, the
+       cycle of the answer included, or if ``TIMEOUT`` core cycles pass
+       after the command without an answer. It is still armed, so that its
+       window ends and flushes with its flag. If a lane was given up by the
+       time-out, the other lanes' tags have run on while they waited, so
+       the command goes once more, with new sequence bits, to the lanes
+       that were not given up, and their new answers set the start. This
+       happens at most once a phase.
    * - Start tag
      - The start tag is the latest applied tag plus ``SETTLE_WORDS``, taken
        modulo 2^16. The latest tag is the one from which every other
@@ -109,6 +117,20 @@ ends. Each phase then goes through the steps below.
    * - Drain
      - Each armed lane's read-modify-write unit reports that it has written
        the row marked last. Once all have, the banks swap.
+
+The sequence bit keeps an answer to an abandoned command from being taken
+for a new one. After ``ABORT`` in the deskew and a new ``START`` the
+command usually carries the same phase code, so the code can't tell the
+answers apart. The lane answers only the newest command that it has taken
+(:doc:`lane`), and the bit covers an older answer still in the register
+stages.
+
+A lane drops a command only while its elastic buffer is in reset, and it
+then shows ``sts_rx_reset``, which reaches the top after the command was
+sent. The rx reset rule therefore gives such a lane up even when
+``TIMEOUT`` is 0, and the sweep goes on. A lane whose rx_clk stops during
+the deskew gives neither an answer nor ``sts_rx_reset``. With ``TIMEOUT``
+at 0 it holds the deskew until rx_clk runs again or you write ``ABORT``.
 
 The phase command waits for the swap instead of overlapping the flush,
 because a flush takes about ``2 * ROWS`` core cycles (about 230 words at
@@ -132,10 +154,11 @@ lane's clock gates would otherwise stop the flush. The top ignores the
 spills of a lane whose ``ctl_enable`` is low.
 
 Lanes 5 to 7 sit under the PLL, farthest from the memories, so their
-``ctl_*``, ``sts_*`` and ``spill_*`` signals pass one extra register stage in
-each direction. Their phase command and arm reach the lane one core cycle
-after those of lanes 0 to 4, and their tags and window ends arrive one cycle
-later. The deskew waits for the reports whenever they come.
+``ctl_*``, ``sts_*`` and ``spill_*`` signals, the sequence bits included,
+pass one extra register stage in each direction. Their phase command and
+arm reach the lane one core cycle after those of lanes 0 to 4, and their
+tags and window ends arrive one cycle later. The deskew waits for the
+reports whenever they come.
 
 ``SETTLE_WORDS`` must cover the time from the latest applied tag to the arm
 at the lane, less the words that wait in the lane's elastic buffer. The
@@ -417,8 +440,9 @@ reset is sampled and its APB flip-flops four APB cycles after.
    * - ``rx_rst_n<i>``
      - Has no flip-flop of the top's own. Lane i shows ``sts_rx_reset``,
        its window ends with the rx reset flag, and its row is written with
-       ``GOOD`` low while the other lanes go on. A lane in rx reset during
-       the deskew is given up at once.
+       ``GOOD`` low while the other lanes go on. A lane that shows rx reset
+       between its phase command and its answer is given up for the deskew,
+       whatever ``TIMEOUT`` holds.
 
 A reset must last until the other half of every crossing that it clears has
 entered reset, so that neither half is released with a stale toggle. The

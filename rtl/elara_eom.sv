@@ -110,7 +110,7 @@ module elara_eom
 
   localparam int FAR_LANE = 5;
   localparam int CTL_WIDE_W = PHASE_W + TAG_W + DWELL_W + 1 + TIMEOUT_W;
-  localparam int STS_W = 1 + TAG_W + 1 + LANE_FLAGS_W + 1;
+  localparam int STS_W = 1 + TAG_W + 1 + 1 + LANE_FLAGS_W + 1;
   localparam int SPILL_BUS_W = 1 + ROW_W + 1 + SPILL_W + 1;
   localparam int RST_DWELL = N_LANES;
   localparam int RST_REGS = N_LANES + 1;
@@ -190,6 +190,7 @@ module elara_eom
   logic [N_LANES-1:0]              ctl_enable;
   logic [N_LANES-1:0]              ctl_phase_load;
   logic [PHASE_W-1:0]              ctl_phase_code;
+  logic [N_LANES-1:0]              ctl_phase_seq;
   logic [N_LANES-1:0]              ctl_arm;
   logic [TAG_W-1:0]                ctl_start_tag;
   logic [DWELL_W-1:0]              ctl_dwell_words;
@@ -201,6 +202,7 @@ module elara_eom
   logic [N_LANES-1:0]              lane_enable_out;
   logic [N_LANES-1:0]              lane_phase_load;
   logic [N_LANES*PHASE_W-1:0]      lane_phase_code;
+  logic [N_LANES-1:0]              lane_phase_seq;
   logic [N_LANES-1:0]              lane_arm;
   logic [N_LANES*TAG_W-1:0]        lane_start_tag;
   logic [N_LANES*DWELL_W-1:0]      lane_dwell_words;
@@ -211,6 +213,7 @@ module elara_eom
   // lane status, at the lane ports
   logic [N_LANES-1:0]              lane_phase_done;
   logic [N_LANES*TAG_W-1:0]        lane_phase_tag;
+  logic [N_LANES-1:0]              lane_phase_done_seq;
   logic [N_LANES-1:0]              lane_window_end;
   logic [N_LANES*LANE_FLAGS_W-1:0] lane_window_flags;
   logic [N_LANES-1:0]              lane_rx_reset;
@@ -223,6 +226,7 @@ module elara_eom
   // lane status, aligned
   logic [N_LANES-1:0]              sts_phase_done;
   logic [N_LANES*TAG_W-1:0]        sts_phase_tag;
+  logic [N_LANES-1:0]              sts_phase_seq;
   logic [N_LANES-1:0]              sts_window_end;
   logic [N_LANES*LANE_FLAGS_W-1:0] sts_window_flags;
   logic [N_LANES-1:0]              sts_rx_reset;
@@ -248,6 +252,7 @@ module elara_eom
     .ctl_enable       (lane_enable_out),
     .ctl_phase_load   (lane_phase_load),
     .ctl_phase_code   (lane_phase_code),
+    .ctl_phase_seq    (lane_phase_seq),
     .ctl_arm          (lane_arm),
     .ctl_start_tag    (lane_start_tag),
     .ctl_dwell_words  (lane_dwell_words),
@@ -256,6 +261,7 @@ module elara_eom
     .ctl_timeout      (lane_timeout),
     .sts_phase_done   (lane_phase_done),
     .sts_phase_tag    (lane_phase_tag),
+    .sts_phase_seq    (lane_phase_done_seq),
     .sts_window_end   (lane_window_end),
     .sts_window_flags (lane_window_flags),
     .sts_busy         (),
@@ -295,6 +301,7 @@ module elara_eom
     if (lane < FAR_LANE) begin : g_near
       assign lane_enable_out[lane] = ctl_enable[lane];
       assign lane_phase_load[lane] = ctl_phase_load[lane];
+      assign lane_phase_seq[lane] = ctl_phase_seq[lane];
       assign lane_arm[lane] = ctl_arm[lane];
       assign lane_stop[lane] = ctl_stop[lane];
       assign {lane_phase_code[PHASE_W*lane +: PHASE_W],
@@ -306,11 +313,13 @@ module elara_eom
 
       assign {sts_phase_done[lane],
               sts_phase_tag[TAG_W*lane +: TAG_W],
+              sts_phase_seq[lane],
               sts_window_end[lane],
               sts_window_flags[LANE_FLAGS_W*lane +: LANE_FLAGS_W],
               sts_rx_reset[lane]} =
         {lane_phase_done[lane],
          lane_phase_tag[TAG_W*lane +: TAG_W],
+         lane_phase_done_seq[lane],
          lane_window_end[lane],
          lane_window_flags[LANE_FLAGS_W*lane +: LANE_FLAGS_W],
          lane_rx_reset[lane]};
@@ -327,6 +336,7 @@ module elara_eom
          lane_spill_last[lane]};
     end else begin : g_far
       logic [2:0]             pulse_out;
+      logic                   seq_out;
       logic [STS_W-1:0]       status_in;
       logic [SPILL_BUS_W-1:0] spill_in;
 
@@ -339,8 +349,10 @@ module elara_eom
       end
 
       always_ff @(posedge core_root) begin
+        seq_out <= ctl_phase_seq[lane];
         status_in <= {lane_phase_done[lane],
                       lane_phase_tag[TAG_W*lane +: TAG_W],
+                      lane_phase_done_seq[lane],
                       lane_window_end[lane],
                       lane_window_flags[LANE_FLAGS_W*lane +: LANE_FLAGS_W],
                       lane_rx_reset[lane]};
@@ -353,6 +365,7 @@ module elara_eom
 
       assign lane_enable_out[lane] = far_enable[lane];
       assign {lane_phase_load[lane], lane_arm[lane], lane_stop[lane]} = pulse_out;
+      assign lane_phase_seq[lane] = seq_out;
       assign {lane_phase_code[PHASE_W*lane +: PHASE_W],
               lane_start_tag[TAG_W*lane +: TAG_W],
               lane_dwell_words[DWELL_W*lane +: DWELL_W],
@@ -361,6 +374,7 @@ module elara_eom
 
       assign {sts_phase_done[lane],
               sts_phase_tag[TAG_W*lane +: TAG_W],
+              sts_phase_seq[lane],
               sts_window_end[lane],
               sts_window_flags[LANE_FLAGS_W*lane +: LANE_FLAGS_W],
               sts_rx_reset[lane]} = status_in;
@@ -421,6 +435,7 @@ module elara_eom
     .clearing         (clearing),
     .sts_phase_done   (sts_phase_done),
     .sts_phase_tag    (sts_phase_tag),
+    .sts_phase_seq    (sts_phase_seq),
     .sts_window_end   (sts_window_end),
     .sts_window_flags (sts_window_flags),
     .sts_rx_reset     (sts_rx_reset),
@@ -428,6 +443,7 @@ module elara_eom
     .ctl_enable       (ctl_enable),
     .ctl_phase_load   (ctl_phase_load),
     .ctl_phase_code   (ctl_phase_code),
+    .ctl_phase_seq    (ctl_phase_seq),
     .ctl_arm          (ctl_arm),
     .ctl_start_tag    (ctl_start_tag),
     .ctl_dwell_words  (ctl_dwell_words),

@@ -22,6 +22,7 @@ module eom_dwell_ctl
   // lane status, aligned for the extra stage of the far lanes
   input  logic [N_LANES-1:0]                 sts_phase_done,
   input  logic [N_LANES*TAG_W-1:0]           sts_phase_tag,
+  input  logic [N_LANES-1:0]                 sts_phase_seq,
   input  logic [N_LANES-1:0]                 sts_window_end,
   input  logic [N_LANES*LANE_FLAGS_W-1:0]    sts_window_flags,
   input  logic [N_LANES-1:0]                 sts_rx_reset,
@@ -31,6 +32,7 @@ module eom_dwell_ctl
   output logic [N_LANES-1:0]                 ctl_enable,
   output logic [N_LANES-1:0]                 ctl_phase_load,
   output logic [PHASE_W-1:0]                 ctl_phase_code,
+  output logic [N_LANES-1:0]                 ctl_phase_seq,
   output logic [N_LANES-1:0]                 ctl_arm,
   output logic [TAG_W-1:0]                   ctl_start_tag,
   output logic [DWELL_W-1:0]                 ctl_dwell_words,
@@ -77,6 +79,7 @@ module eom_dwell_ctl
   // registered lane status
   logic [N_LANES-1:0]              phase_done_q;
   logic [N_LANES*TAG_W-1:0]        phase_tag_q;
+  logic [N_LANES-1:0]              phase_seq_q;
   logic [N_LANES-1:0]              window_end_q;
   logic [N_LANES*LANE_FLAGS_W-1:0] window_flags_q;
   logic [N_LANES-1:0]              rx_reset_q;
@@ -92,6 +95,7 @@ module eom_dwell_ctl
   logic [N_LANES-1:0]              lane_set;
   logic [N_LANES-1:0]              reported;
   logic [N_LANES-1:0]              given_up;
+  logic                            second_command;
   logic [N_LANES*TAG_W-1:0]        tags;
   logic [TIMEOUT_W-1:0]            wait_count;
   logic [2:0]                      scan_lane;
@@ -114,6 +118,8 @@ module eom_dwell_ctl
   logic                            fit_busy;
   logic                            swap_ready;
 
+  logic [N_LANES-1:0]              answered;
+  logic [N_LANES-1:0]              giving_up;
   logic [N_LANES-1:0]              window_end_armed;
   logic [N_LANES-1:0]              joining;
   logic                            last_phase;
@@ -136,10 +142,13 @@ module eom_dwell_ctl
 
   always_ff @(posedge clk) begin
     phase_tag_q <= sts_phase_tag;
+    phase_seq_q <= sts_phase_seq;
     window_flags_q <= sts_window_flags;
   end
 
   // decode
+  assign answered = lane_set & phase_done_q & ~(phase_seq_q ^ ctl_phase_seq);
+  assign giving_up = lane_set & ~reported & (rx_reset_q | {N_LANES{timed_out}});
   assign window_end_armed = window_end_q & armed & ~ended;
   assign joining = lane_enable & ~ctl_enable;
   assign last_phase = phase == last_copy;
@@ -193,6 +202,7 @@ module eom_dwell_ctl
       lane_set <= '0;
       armed <= '0;
       ctl_phase_load <= '0;
+      ctl_phase_seq <= '0;
       ctl_arm <= '0;
       ctl_stop <= '0;
       done <= 1'b0;
@@ -213,6 +223,8 @@ module eom_dwell_ctl
         // Wait for the bank before the command, so that the start tag is still ahead at the arm.
         PHASE: begin
           lane_set <= lane_enable;
+          given_up <= '0;
+          second_command <= 1'b0;
           wait_count <= '0;
           if (abort_pending) begin
             state <= FINISH;
@@ -239,30 +251,40 @@ module eom_dwell_ctl
         end
 
         COMMAND: begin
-          ctl_phase_load <= lane_set;
+          ctl_phase_load <= lane_set & ~given_up;
           ctl_phase_code <= phase;
+          ctl_phase_seq <= ctl_phase_seq ^ (lane_set & ~given_up);
           reported <= '0;
-          given_up <= '0;
           wait_count <= '0;
           state <= DESKEW;
         end
 
-        // collect applied tags
+        // Collect applied tags
+        // Take only an answer whose bit matches the newest command, since an
+        // answer to an abandoned command can still arrive. A lane drops a
+        // command only while its buffer is in reset, so sts_rx_reset gives it
+        // up even with the time-out off. A lane given up by the time-out
+        // has kept the others waiting while their tags ran on, so the
+        // remaining lanes are commanded once more and their fresh tags set
+        // the start.
         DESKEW: begin
           if (wait_count != '1) begin
             wait_count <= wait_count + 1'b1;
           end
           for (int lane = 0; lane < N_LANES; lane++) begin
-            if (lane_set[lane] & phase_done_q[lane]) begin
+            if (answered[lane] & ~giving_up[lane] & ~given_up[lane]) begin
               reported[lane] <= 1'b1;
               tags[TAG_W*lane +: TAG_W] <= phase_tag_q[TAG_W*lane +: TAG_W];
             end
-            if (lane_set[lane] & ~reported[lane] & (rx_reset_q[lane] | timed_out)) begin
+            if (giving_up[lane]) begin
               given_up[lane] <= 1'b1;
             end
           end
           if (abort_pending) begin
             state <= FINISH;
+          end else if (((lane_set & ~(reported | given_up)) == '0) & timed_out & ~second_command) begin
+            second_command <= 1'b1;
+            state <= COMMAND;
           end else if ((lane_set & ~(reported | given_up)) == '0) begin
             scan_lane <= '0;
             latest_found <= 1'b0;

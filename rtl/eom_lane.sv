@@ -21,6 +21,7 @@ module eom_lane
   input  logic                    ctl_enable,
   input  logic                    ctl_phase_load,
   input  logic [PHASE_W-1:0]      ctl_phase_code,
+  input  logic                    ctl_phase_seq,
   input  logic                    ctl_arm,
   input  logic [TAG_W-1:0]        ctl_start_tag,
   input  logic [DWELL_W-1:0]      ctl_dwell_words,
@@ -30,6 +31,7 @@ module eom_lane
   // status to the top
   output logic                    sts_phase_done,
   output logic [TAG_W-1:0]        sts_phase_tag,
+  output logic                    sts_phase_seq,
   output logic                    sts_window_end,
   output logic [LANE_FLAGS_W-1:0] sts_window_flags,
   output logic                    sts_busy,
@@ -71,6 +73,7 @@ module eom_lane
   // captured control
   logic                    phase_load_in;
   logic [PHASE_W-1:0]      phase_code_in;
+  logic                    phase_seq_in;
   logic                    arm;
   logic [TAG_W-1:0]        start_tag;
   logic [DWELL_W-1:0]      dwell_words;
@@ -85,6 +88,7 @@ module eom_lane
   logic                    phase_done_toggle;
   logic [TAG_W-1:0]        applied_tag;
   logic                    phase_done;
+  logic                    phase_done_seq;
 
   // rx data path
   logic                    word_valid;
@@ -190,6 +194,7 @@ module eom_lane
     .ctl_enable       (ctl_enable),
     .ctl_phase_load   (ctl_phase_load),
     .ctl_phase_code   (ctl_phase_code),
+    .ctl_phase_seq    (ctl_phase_seq),
     .ctl_arm          (ctl_arm),
     .ctl_start_tag    (ctl_start_tag),
     .ctl_dwell_words  (ctl_dwell_words),
@@ -199,6 +204,7 @@ module eom_lane
     .enable           (enable),
     .phase_load       (phase_load_in),
     .phase_code       (phase_code_in),
+    .phase_seq        (phase_seq_in),
     .arm              (arm),
     .start_tag        (start_tag),
     .dwell_words      (dwell_words),
@@ -207,6 +213,7 @@ module eom_lane
     .timeout          (timeout),
     .phase_done       (phase_done),
     .phase_tag        (applied_tag),
+    .phase_done_seq   (phase_done_seq),
     .window_end       (window_end),
     .window_flags     (window_flags),
     .busy             (busy),
@@ -218,6 +225,7 @@ module eom_lane
     .spill_last       (spill_last_next),
     .sts_phase_done   (sts_phase_done),
     .sts_phase_tag    (sts_phase_tag),
+    .sts_phase_seq    (sts_phase_seq),
     .sts_window_end   (sts_window_end),
     .sts_window_flags (sts_window_flags),
     .sts_busy         (sts_busy),
@@ -255,10 +263,12 @@ module eom_lane
     .rst        (core_link_rst),
     .load       (phase_load_in),
     .code       (phase_code_in),
+    .seq        (phase_seq_in),
     .done       (phase_done_toggle),
     .request    (phase_request),
     .code_hold  (phase_code_hold),
-    .phase_done (phase_done)
+    .phase_done (phase_done),
+    .phase_seq  (phase_done_seq)
   );
 
   eom_lane_phase_apply u_phase_apply (

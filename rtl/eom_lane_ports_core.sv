@@ -9,6 +9,7 @@ module eom_lane_ports_core
   input  logic                    ctl_enable,
   input  logic                    ctl_phase_load,
   input  logic [PHASE_W-1:0]      ctl_phase_code,
+  input  logic                    ctl_phase_seq,
   input  logic                    ctl_arm,
   input  logic [TAG_W-1:0]        ctl_start_tag,
   input  logic [DWELL_W-1:0]      ctl_dwell_words,
@@ -18,6 +19,7 @@ module eom_lane_ports_core
   output logic                    enable,
   output logic                    phase_load,
   output logic [PHASE_W-1:0]      phase_code,
+  output logic                    phase_seq,
   output logic                    arm,
   output logic [TAG_W-1:0]        start_tag,
   output logic [DWELL_W-1:0]      dwell_words,
@@ -27,6 +29,7 @@ module eom_lane_ports_core
   // status from the lane
   input  logic                    phase_done,
   input  logic [TAG_W-1:0]        phase_tag,
+  input  logic                    phase_done_seq,
   input  logic                    window_end,
   input  logic [LANE_FLAGS_W-1:0] window_flags,
   input  logic                    busy,
@@ -38,6 +41,7 @@ module eom_lane_ports_core
   input  logic                    spill_last,
   output logic                    sts_phase_done,
   output logic [TAG_W-1:0]        sts_phase_tag,
+  output logic                    sts_phase_seq,
   output logic                    sts_window_end,
   output logic [LANE_FLAGS_W-1:0] sts_window_flags,
   output logic                    sts_busy,
@@ -59,6 +63,7 @@ module eom_lane_ports_core
     enable <= ctl_enable;
     phase_load <= ctl_phase_load;
     phase_code <= ctl_phase_code;
+    phase_seq <= ctl_phase_seq;
     arm <= ctl_arm;
     start_tag <= ctl_start_tag;
     dwell_words <= ctl_dwell_words;
@@ -79,6 +84,7 @@ module eom_lane_ports_core
   always_ff @(posedge clk) begin
     sts_phase_done <= phase_out;
     sts_phase_tag <= phase_out ? phase_tag : '0;
+    sts_phase_seq <= phase_out & phase_done_seq;
     sts_window_end <= end_out;
     sts_window_flags <= end_out ? window_flags : '0;
     sts_busy <= active & busy;
