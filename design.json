@@ -99,7 +99,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],
@@ -159,9 +159,9 @@
   "top": "elara_eom_tb",
   "files": [
    "tb/eom_tb_pkg.sv",
-   "tb/eom_tb_apb.sv",
-   "tb/eom_tb_monitor.sv",
    "tb/eom_tb_fit.sv",
+   "tb/eom_tb_bench.sv",
+   "tb/eom_tb_monitor.sv",
    "tb/elara_eom_tb.sv"
   ],
   "inc": [],
@@ -171,14 +171,14 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=accept",
-   "+test=workload",
-   "+test=collide",
-   "+test=resets",
-   "+test=enables",
-   "+test=errors",
-   "+test=fit",
-   "+test=apb"
+   "+test=accept +workload +seed=1",
+   "+test=collide +seed=3",
+   "+test=resets +seed=4",
+   "+test=rx_resets +seed=5",
+   "+test=enables +seed=6",
+   "+test=errors +seed=7",
+   "+test=fit +seed=8",
+   "+test=apb +seed=9"
   ],
   "timescale": "1ps/1fs"
  },
@@ -186,7 +186,8 @@
  "model": "model/eom_model.py",
  "macros": [
   "fakeram_256x128",
-  "fakeram7_256x256"
+  "fakeram7_256x256",
+  "eom_lane"
  ],
  "platform": "asap7",
  "flow": {

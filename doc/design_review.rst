@@ -50,8 +50,9 @@ model or flow run that covers it; :doc:`verification` describes the runs.
        overflow.
      - medium
      - 16 entries; :doc:`lane` derives the writer's worst-case view.
-     - Bench run ``test=accept``: overflow never sets at +100 ppm over many
-       phase alignments.
+     - Bench run ``test=accept``: overflow never sets with the lanes spread
+       over +-100 ppm; the lane's unit runs saw the writer's view at most 5
+       entries against a derived bound of 8.
    * - R5
      - The short counter peaks at 3,875, so 12 bits leave no guard bit.
      - medium
@@ -76,8 +77,9 @@ model or flow run that covers it; :doc:`verification` describes the runs.
      - Each crossing reset as one unit; the monitor port drops slots and
        APB accesses that need the core end with ``apb_pslverr`` meanwhile;
        minimum reset lengths derived.
-     - Bench run ``test=resets``: each reset alone at its minimum length in
-       each cycle of a transfer between clocks; assertion on Gray pointer
+     - Bench runs ``test=resets`` and ``test=rx_resets``: each reset alone
+       at its minimum length across transfers between clocks (the coverage
+       cuts are listed in :doc:`verification`); assertion on Gray pointer
        steps.
    * - R8
      - One lane whose link drops never applies a phase or never flushes, so

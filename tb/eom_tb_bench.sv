@@ -1,0 +1,1494 @@
+// elara-EOM bench sequences
+
+package eom_tb_bench;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import eom_pkg::*;
+  import eom_tb_pkg::*;
+  import eom_tb_fit::*;
+
+  // The sequences are static tasks of a class, which the simulator compiles
+  // once each instead of expanding them at every call.
+  class bench;
+
+    localparam int MAX_PHASES = 32;
+    localparam real FAST_APB_NS = 0.6;
+
+    // Run control
+
+    static task finish_run();
+      $display("%t run %s: %0d APB transfers, %0d errors", $realtime, test_name, apb_transfers, error_count);
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+        $error("%0d errors in run %s", error_count, test_name);
+      end
+      $finish;
+    endtask
+
+    static task progress(input string message);
+      $display("%t [%s] %s", $realtime, test_name, message);
+    endtask
+
+    // Register access
+
+    // Serialize APB users; the check and the set run without a time step in
+    // between, so two processes can't both take the bus.
+    static bit apb_taken;
+
+    static task apb_lock();
+      forever begin
+        if (!apb_taken) begin
+          apb_taken = 1'b1;
+          break;
+        end
+        @(apb_taken);
+      end
+    endtask
+
+    static task apb_unlock();
+      apb_taken = 1'b0;
+    endtask
+
+    static task apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                           output logic [31:0] rdata, output logic error, output bit completed,
+                           input bit back_to_back = 1'b0);
+      apb_lock();
+      apb_call(write, address, wdata, rdata, error, completed, back_to_back);
+      apb_unlock();
+    endtask
+
+    // One transfer through the server, with the bus already taken.
+    static task apb_call(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                         output logic [31:0] rdata, output logic error, output bit completed,
+                         input bit back_to_back = 1'b0, input int reset_cycle = -1, input bit reset_core = 1'b0);
+      apb_request_write = write;
+      apb_request_address = address;
+      apb_request_wdata = wdata;
+      apb_request_back_to_back = back_to_back;
+      apb_request_reset_cycle = reset_cycle;
+      apb_request_reset_core = reset_core;
+      apb_request = 1'b1;
+      while (apb_request) #(0.1);
+      rdata = apb_reply_rdata;
+      error = apb_reply_error;
+      completed = apb_reply_completed;
+    endtask
+
+    static task reg_write(input logic [15:0] address, input logic [31:0] data);
+      logic [31:0] rdata;
+      logic error;
+      bit completed;
+      apb_access(1'b1, address, data, rdata, error, completed);
+      if (!completed || error !== 1'b0) begin
+        report_error($sformatf("write of 0x%08h to 0x%04h: completed %0d, pslverr %b", data, address, completed, error));
+      end
+    endtask
+
+    static task reg_read(input logic [15:0] address, output logic [31:0] data);
+      logic error;
+      bit completed;
+      apb_access(1'b0, address, 32'h0, data, error, completed);
+      if (!completed || error !== 1'b0) begin
+        report_error($sformatf("read of 0x%04h: completed %0d, pslverr %b", address, completed, error));
+      end
+    endtask
+
+    static task reg_expect(input logic [15:0] address, input logic [31:0] expected_value, input logic [31:0] mask = 32'hFFFF_FFFF);
+      logic [31:0] data;
+      reg_read(address, data);
+      if ((data & mask) !== (expected_value & mask)) begin
+        report_error($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected_value, mask));
+      end
+    endtask
+
+    // Expect an access to end with apb_pslverr, and a read to return zero.
+    static task reg_refused(input bit write, input logic [15:0] address, input logic [31:0] data = 32'hFFFF_FFFF);
+      logic [31:0] rdata;
+      logic error;
+      bit completed;
+      apb_access(write, address, data, rdata, error, completed);
+      if (!completed || error !== 1'b1) begin
+        report_error($sformatf("%s of 0x%04h: completed %0d, pslverr %b, expected an error", write ? "write" : "read", address,
+                               completed, error));
+      end else if (!write && rdata !== 32'h0) begin
+        report_error($sformatf("refused read of 0x%04h returned 0x%08h", address, rdata));
+      end
+    endtask
+
+    static task status_read(output logic [31:0] status);
+      reg_read(REG_STATUS, status);
+    endtask
+
+    // Poll STATUS until (STATUS & mask) == value.
+    static task wait_status(input logic [31:0] mask, input logic [31:0] value, input realtime limit, input string what);
+      logic [31:0] status;
+      realtime give_up;
+      give_up = $realtime + limit;
+      forever begin
+        status_read(status);
+        if ((status & mask) === value) break;
+        if ($realtime > give_up) begin
+          report_error($sformatf("%s: STATUS 0x%08h after %0t", what, status, limit));
+          break;
+        end
+        #(20.0);
+      end
+    endtask
+
+    static task hist_read(input int lane, input int row, output logic [HIST_ROW_W-1:0] data);
+      logic [31:0] word;
+      logic error;
+      bit completed;
+      apb_lock();
+      for (int w = 0; w < 4; w++) begin
+        apb_call(1'b0, HIST_WINDOW | 16'(lane << 12) | 16'(row << 4) | 16'(w << 2), 32'h0, word, error, completed, 1'b1);
+        if (!completed || error !== 1'b0) begin
+          report_error($sformatf("histogram read lane %0d row %0d word %0d: completed %0d, pslverr %b", lane, row, w, completed, error));
+        end
+        data[32*w +: 32] = word;
+      end
+      apb_unlock();
+    endtask
+
+    static task result_read(input int row, output logic [RESULT_ROW_W-1:0] data);
+      logic [31:0] word;
+      logic error;
+      bit completed;
+      apb_lock();
+      for (int w = 0; w < 8; w++) begin
+        apb_call(1'b0, RESULT_WINDOW | 16'(row << 5) | 16'(w << 2), 32'h0, word, error, completed, 1'b1);
+        if (!completed || error !== 1'b0) begin
+          report_error($sformatf("result read row %0d word %0d: completed %0d, pslverr %b", row, w, completed, error));
+        end
+        data[32*w +: 32] = word;
+      end
+      apb_unlock();
+    endtask
+
+    // Resets
+
+    static task pulse_core_reset(input realtime length = 40.0);
+      core_rst_value = 1'b0;
+      #(length);
+      core_rst_value = 1'b1;
+    endtask
+
+    static task pulse_apb_reset(input realtime length = 40.0);
+      apb_rst_value = 1'b0;
+      #(length);
+      apb_rst_value = 1'b1;
+    endtask
+
+    static task pulse_rx_reset(input int lane, input realtime length = 10.0);
+      rx_rst_value[lane] = 1'b0;
+      #(length);
+      rx_rst_value[lane] = 1'b1;
+    endtask
+
+    // Wait for the bank clear after a core reset, then check the idle state.
+    static task wait_ready();
+      logic [31:0] status;
+      logic error;
+      bit completed;
+      realtime give_up;
+      give_up = $realtime + 5000.0;
+      forever begin
+        apb_access(1'b0, REG_STATUS, 32'h0, status, error, completed);
+        if (completed && error === 1'b0 && status[STATUS_CLEARING] === 1'b0) break;
+        if ($realtime > give_up) begin
+          report_error($sformatf("design not ready after reset: STATUS 0x%08h, pslverr %b", status, error));
+          break;
+        end
+        #(10.0);
+      end
+      if ($isunknown({irq_now, apb_pready_now, apb_pslverr_now, phase_load_now})) begin
+        report_error("a control output is unknown after reset");
+      end
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        if ($isunknown(phase_code_now[lane])) begin
+          report_error($sformatf("phase%0d_code unknown after reset", lane));
+        end
+      end
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        consumed[lane] = load_count[lane];
+      end
+    endtask
+
+    // Sweeps
+
+    static int sweep_phases;
+    static int sweep_programmed;
+    static int sweep_trailing;
+    static int sweep_first;
+    static longint sweep_dwell;
+    static int sweep_settle;
+    static int sweep_timeout;
+    static bit sweep_hold;
+    static logic [7:0] sweep_lanes;
+    static logic [15:0] ber_target [4];
+    static int consumed [N_LANES];
+    static realtime optional_wait;
+
+    static logic [7:0] phase_set [MAX_PHASES];
+    static logic [7:0] phase_dead [MAX_PHASES];
+    static logic [7:0] phase_maybe_out [MAX_PHASES];
+    static logic [7:0] phase_maybe_dead [MAX_PHASES];
+    static logic [7:0] phase_timed_out [MAX_PHASES];
+    static logic [7:0] phase_read [MAX_PHASES];
+    static logic [7:0] phase_exact [MAX_PHASES];
+    static logic [7:0] phase_either [MAX_PHASES];
+    static logic [7:0] phase_table [MAX_PHASES];
+    static longint table_offset;
+    static logic [5:0] phase_flags [MAX_PHASES][N_LANES];
+    static logic [5:0] phase_flag_mask [MAX_PHASES][N_LANES];
+    static logic [15:0] phase_start [MAX_PHASES];
+    static longint phase_first_slot [MAX_PHASES][N_LANES];
+    static realtime phase_command_time [MAX_PHASES];
+    static realtime phase_taken_time [MAX_PHASES];
+    static logic [RESULT_ROW_W-1:0] expect_row [MAX_PHASES][N_LANES];
+    static logic [RESULT_ROW_W-1:0] expect_mask [MAX_PHASES][N_LANES];
+    static longint read_valid_words;
+    static longint read_design_hits;
+    static int phases_taken;
+    static bit phase_bank [MAX_PHASES];
+    static bit sweep_no_fit;
+
+    // Set a sweep up with every lane of lanes expected to run cleanly.
+    static task plan_sweep(input int first, input int phases, input longint dwell, input logic [7:0] lanes,
+                           input bit hold = 1'b0, input logic [7:0] read_lanes = 8'h00);
+      sweep_first = first;
+      sweep_phases = phases;
+      sweep_dwell = dwell;
+      sweep_lanes = lanes;
+      sweep_hold = hold;
+      sweep_programmed = 0;
+      sweep_trailing = 1;
+      sweep_no_fit = 1'b0;
+      phases_taken = 0;
+      table_offset = 0;
+      optional_wait = 300.0;
+      for (int k = 0; k < MAX_PHASES; k++) begin
+        phase_set[k] = lanes;
+        phase_dead[k] = 8'h00;
+        phase_maybe_out[k] = 8'h00;
+        phase_maybe_dead[k] = 8'h00;
+        phase_timed_out[k] = 8'h00;
+        phase_read[k] = read_lanes;
+        phase_exact[k] = 8'hFF;
+        phase_either[k] = 8'h00;
+        phase_table[k] = 8'h00;
+        for (int lane = 0; lane < N_LANES; lane++) begin
+          phase_flags[k][lane] = '0;
+          phase_flag_mask[k][lane] = 6'h3F;
+        end
+      end
+    endtask
+
+    // Expect lane to end phase k with flags, its counts unknown.
+    static task expect_flags(input int k, input int lane, input logic [5:0] flags, input logic [5:0] mask = 6'h3F,
+                             input bit either = 1'b0);
+      phase_flags[k][lane] = flags;
+      phase_flag_mask[k][lane] = mask;
+      phase_exact[k][lane] = 1'b0;
+      phase_either[k][lane] = either;
+    endtask
+
+    static task start_sweep();
+      logic [31:0] last;
+      last = 32'((sweep_first + (sweep_programmed > 0 ? sweep_programmed : sweep_phases + sweep_trailing) - 1) % 32);
+      reg_write(REG_PHASE_RANGE, (last << 8) | 32'(sweep_first));
+      reg_write(REG_DWELL_WORDS, 32'(sweep_dwell));
+      reg_write(REG_SETTLE_WORDS, 32'(sweep_settle));
+      reg_write(REG_TIMEOUT, 32'(sweep_timeout));
+      reg_write(REG_LANE_ENABLE, 32'(sweep_lanes));
+      for (int k = 0; k < 4; k++) begin
+        reg_write(REG_BER_TARGET + 16'(4 * k), 32'(ber_target[k]));
+      end
+      reg_write(REG_CTRL, sweep_hold ? (32'b1 << CTRL_HOLD) : 32'h0);
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        consumed[lane] = load_count[lane];
+      end
+      phases_taken = 0;
+      reg_write(REG_CTRL, (sweep_hold ? (32'b1 << CTRL_HOLD) : 32'h0) | (32'b1 << CTRL_START));
+      progress($sformatf("sweep started: phases %0d to %0d, dwell %0d, lanes 0x%02h%s", sweep_first, last, sweep_dwell,
+                         sweep_lanes, sweep_hold ? ", hold" : ""));
+    endtask
+
+    // Take the applied tags of phase k, and work out every lane's window.
+    static task take_phase(input int k);
+      int phase;
+      logic [7:0] waiting;
+      logic [7:0] optional_lanes;
+      logic [15:0] latest;
+      bit any;
+      int index;
+      realtime give_up;
+      phase = (sweep_first + k) % 32;
+      optional_lanes = phase_maybe_out[k] | phase_maybe_dead[k];
+      waiting = phase_set[k] & ~phase_dead[k] & ~optional_lanes;
+      give_up = $realtime + 200.0 + real'(sweep_dwell) * 3.0 + real'(sweep_timeout) * core_period * 2.0 + 40000.0;
+      while (waiting != 0) begin
+        for (int lane = 0; lane < N_LANES; lane++) begin
+          if (waiting[lane] && load_count[lane] > consumed[lane]) begin
+            waiting[lane] = 1'b0;
+          end
+        end
+        if (waiting == 0) break;
+        if ($realtime > give_up) begin
+          report_error($sformatf("phase %0d: no phase_load from lanes 0x%02h", phase, waiting));
+          phase_dead[k] |= waiting;
+          break;
+        end
+        #(1.0);
+      end
+
+      // Give lanes whose part is open a while longer.
+      if ((optional_lanes & phase_set[k]) != 0) begin
+        #(optional_wait);
+        for (int lane = 0; lane < N_LANES; lane++) begin
+          if (optional_lanes[lane] && phase_set[k][lane] && load_count[lane] == consumed[lane]) begin
+            if (phase_maybe_out[k][lane]) begin
+              phase_set[k][lane] = 1'b0;
+              progress($sformatf("phase %0d: lane %0d left out", phase, lane));
+            end else begin
+              phase_dead[k][lane] = 1'b1;
+              progress($sformatf("phase %0d: lane %0d gave no tag", phase, lane));
+            end
+          end
+        end
+      end
+
+      // After a lane is given up by the time-out, the others take the phase
+      // a second time, and their second answers count.
+      if ((phase_timed_out[k] & phase_set[k]) != 0) begin
+        for (int lane = 0; lane < N_LANES; lane++) begin
+          if (phase_set[k][lane] && !phase_dead[k][lane]) begin
+            while (load_count[lane] < consumed[lane] + 2 && $realtime < give_up) #(1.0);
+            if (load_count[lane] < consumed[lane] + 2) begin
+              report_error($sformatf("phase %0d: lane %0d took no second command after the time-out", phase, lane));
+            end else begin
+              consumed[lane]++;
+            end
+          end
+        end
+      end
+
+      any = 1'b0;
+      latest = '0;
+      phase_command_time[k] = $realtime;
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        if (phase_set[k][lane] && !phase_dead[k][lane]) begin
+          index = consumed[lane] % LOAD_DEPTH;
+          if (load_code[lane][index] !== 5'(phase)) begin
+            report_error($sformatf("phase %0d: lane %0d applied code %0d", phase, lane, load_code[lane][index]));
+          end
+          if (!any || tag_ahead(load_tag[lane][index], latest)) begin
+            latest = load_tag[lane][index];
+          end
+          if (load_time[lane][index] < phase_command_time[k]) begin
+            phase_command_time[k] = load_time[lane][index];
+          end
+          any = 1'b1;
+        end
+      end
+      phase_start[k] = any ? latest + 16'(sweep_settle) : 16'(sweep_settle);
+
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        if (phase_set[k][lane] && !phase_dead[k][lane]) begin
+          index = consumed[lane] % LOAD_DEPTH;
+          if (load_count[lane] > consumed[lane] + 1) begin
+            report_error($sformatf("phase %0d: lane %0d applied %0d commands", phase, lane, load_count[lane] - consumed[lane]));
+          end
+          phase_first_slot[k][lane] = load_slot[lane][index] + longint'(16'(phase_start[k] - load_tag[lane][index]));
+          consumed[lane]++;
+          if (phase_table[k][lane]) begin
+            if (lane_slot[lane] >= phase_first_slot[k][lane] + table_offset) begin
+              report_error($sformatf("lane %0d passed its table slot before the table was placed", lane));
+            end
+            set_table_base(lane, phase_first_slot[k][lane] + table_offset);
+          end
+        end
+      end
+      phase_taken_time[k] = $realtime;
+      phases_taken = k + 1;
+
+      // End with a phase of no lane. The lanes leave the set at its command
+      // and their clocks stop after the flush, so the readback of the held
+      // bank and the last fit run with the lanes gated, which the simulator
+      // runs many times faster.
+      if (k == sweep_phases - 1 && sweep_trailing > 0) begin
+        reg_write(REG_LANE_ENABLE, 32'h0);
+      end
+    endtask
+
+    // Expected result rows of phase k from the expected histograms.
+    static task expect_phase(input int k);
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        expect_row[k][lane] = '0;
+        expect_mask[k][lane] = '0;
+        if (!phase_set[k][lane]) continue;
+        expect_row[k][lane][ROW_FLAGS +: 6] = phase_flags[k][lane];
+        expect_row[k][lane][ROW_GOOD] = (phase_flags[k][lane] == 0);
+        expect_mask[k][lane][255:248] = 8'hFF;
+        expect_mask[k][lane][ROW_FLAGS +: 6] = phase_flag_mask[k][lane];
+        expect_mask[k][lane][ROW_GOOD] = (phase_flag_mask[k][lane] == 6'h3F);
+        if (phase_exact[k][lane] && !phase_dead[k][lane]) begin
+          clear_expected(lane);
+          void'(add_window(lane, phase_first_slot[k][lane], sweep_dwell));
+          expect_row[k][lane] = fit_model::fit_lane(lane, phase_flags[k][lane], ber_target);
+          expect_mask[k][lane] = '1;
+        end else if (phase_either[k][lane] && !phase_dead[k][lane]) begin
+          clear_expected(lane);
+          void'(add_window(lane, phase_first_slot[k][lane], sweep_dwell));
+          clean_row[k][lane] = fit_model::fit_lane(lane, 6'h0, ber_target);
+        end
+      end
+    endtask
+
+    static logic [RESULT_ROW_W-1:0] clean_row [MAX_PHASES][N_LANES];
+
+    // Compare the held bank of phase k with the model, lane by lane.
+    static task check_held(input int k);
+      real saved_period;
+      logic [31:0] status;
+      logic [HIST_ROW_W-1:0] data;
+      int phase;
+      int mismatches;
+      longint valid_words;
+      phase = (sweep_first + k) % 32;
+      wait_status(32'b1 << STATUS_HELD, 32'b1 << STATUS_HELD, 200000.0 + real'(sweep_dwell) * 4.0, $sformatf("phase %0d held", phase));
+      status_read(status);
+      if (status[12:8] !== 5'(phase) && status[12:8] !== 5'(phase + 1)) begin
+        report_error($sformatf("STATUS.PHASE %0d while phase %0d is held", status[12:8], phase));
+      end
+      reg_write(REG_HIST_BANK, 32'(status[STATUS_FIT_BANK]));
+      phase_bank[k] = status[STATUS_FIT_BANK];
+      saved_period = apb_period;
+      apb_period = FAST_APB_NS;
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        if (!phase_read[k][lane] || !phase_set[k][lane] || phase_dead[k][lane]) continue;
+        if (!phase_exact[k][lane]) continue;
+        clear_expected(lane);
+        valid_words = add_window(lane, phase_first_slot[k][lane], sweep_dwell);
+        mismatches = 0;
+        for (int row = 0; row < ROWS; row++) begin
+          hist_read(lane, row, data);
+          for (int j = 0; j < BINS_PER_ROW; j++) begin
+            read_design_hits += longint'(data[32*j +: 32]);
+            if (data[32*j +: 32] !== expected[lane][row][j]) begin
+              mismatches++;
+              if (mismatches <= 4) begin
+                report_error($sformatf("phase %0d lane %0d row %0d field %0d: %0d, model %0d", phase, lane, row, j,
+                                       data[32*j +: 32], expected[lane][row][j]));
+              end
+            end
+          end
+        end
+        read_valid_words += valid_words;
+        progress($sformatf("phase %0d lane %0d: %0d rows read, %0d hits in the model, %0d mismatches", phase, lane, ROWS,
+                           expected_hits(lane), mismatches));
+      end
+      apb_period = saved_period;
+      reg_write(REG_CTRL, 32'h0);
+      if (k < sweep_phases - 1) begin
+        reg_write(REG_CTRL, 32'b1 << CTRL_HOLD);
+      end
+    endtask
+
+    // Compare every result row of the sweep, after DONE.
+    static task check_results();
+      logic [RESULT_ROW_W-1:0] data;
+      logic [RESULT_ROW_W-1:0] want;
+      logic [RESULT_ROW_W-1:0] mask;
+      logic [31:0] valid_bits [8];
+      int phase;
+      int row;
+      for (int w = 0; w < 8; w++) begin
+        reg_read(REG_ROW_VALID + 16'(4 * w), valid_bits[w]);
+      end
+      for (int k = 0; k < sweep_phases; k++) begin
+        phase = (sweep_first + k) % 32;
+        for (int lane = 0; lane < N_LANES; lane++) begin
+          if (!phase_set[k][lane]) continue;
+          row = phase * 8 + lane;
+          if (valid_bits[row / 32][row % 32] !== 1'b1) begin
+            report_error($sformatf("ROW_VALID clear for phase %0d lane %0d", phase, lane));
+          end
+          result_read(row, data);
+          want = expect_row[k][lane];
+          mask = expect_mask[k][lane];
+          if (phase_either[k][lane] && data[ROW_FLAGS +: 6] === 6'h0) begin
+            if (phase_dead[k][lane]) begin
+              report_error($sformatf("phase %0d lane %0d gave no tag but its row has no flag", phase, lane));
+            end
+            want = clean_row[k][lane];
+            mask = '1;
+          end
+          if ((data & mask) !== (want & mask)) begin
+            report_error($sformatf("result row phase %0d lane %0d:\n  read  %064h\n  model %064h\n  mask  %064h", phase, lane,
+                                   data, want, mask));
+          end else if (phase_either[k][lane] || !phase_exact[k][lane]) begin
+            progress($sformatf("phase %0d lane %0d: flags 0x%02h as allowed", phase, lane, data[ROW_FLAGS +: 6]));
+          end
+        end
+      end
+      progress($sformatf("result rows of %0d phases compared", sweep_phases));
+    endtask
+
+    // Follow a started sweep to its end and check it.
+    static task follow_sweep();
+      logic [31:0] status;
+      logic [5:0] fault_flags;
+      bit either;
+      for (int k = 0; k < sweep_phases; k++) begin
+        take_phase(k);
+
+        expect_phase(k);
+        progress($sformatf("phase %0d: start tag 0x%04h, lanes 0x%02h, given up 0x%02h", (sweep_first + k) % 32, phase_start[k],
+                           phase_set[k], phase_dead[k]));
+        if (sweep_hold) begin
+          check_held(k);
+        end
+      end
+      if (sweep_no_fit) return;
+      wait_status(32'h3, 32'h2, 100000.0 + real'(sweep_dwell) * 4.0, "sweep end");
+      fault_flags = '0;
+      either = 1'b0;
+      for (int k = 0; k < sweep_phases; k++) begin
+        for (int lane = 0; lane < N_LANES; lane++) begin
+          if (phase_set[k][lane]) fault_flags |= phase_flags[k][lane];
+          if (phase_set[k][lane] && phase_either[k][lane]) either = 1'b1;
+        end
+      end
+      status_read(status);
+      if (!either && fault_flags == 0 && status[STATUS_FAULT] !== 1'b0) begin
+        report_error("STATUS.FAULT set by a sweep without flags");
+      end
+      if (!either && fault_flags != 0 && status[STATUS_FAULT] !== 1'b1) begin
+        report_error("STATUS.FAULT clear after a sweep with flags");
+      end
+      check_results();
+      check_lane_flags();
+      reg_write(REG_STATUS, (32'b1 << STATUS_DONE) | (32'b1 << STATUS_FAULT));
+    endtask
+
+    // Compare LANE_FLAGS with the flags of the sweep's windows, then clear them.
+    static task check_lane_flags();
+      logic [5:0] flags;
+      logic [31:0] data;
+      bit definite;
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        flags = '0;
+        definite = 1'b1;
+        for (int k = 0; k < sweep_phases; k++) begin
+          if (!phase_set[k][lane]) continue;
+          flags |= phase_flags[k][lane];
+          if (phase_either[k][lane] || phase_flag_mask[k][lane] != 6'h3F) definite = 1'b0;
+        end
+        reg_read(REG_LANE_FLAGS + 16'(4 * lane), data);
+        if (definite && data[5:0] !== flags) begin
+          report_error($sformatf("LANE_FLAGS%0d reads 0x%02h, the windows had 0x%02h", lane, data[5:0], flags));
+        end
+        if (data[5:0] != 0) begin
+          reg_write(REG_LANE_FLAGS + 16'(4 * lane), 32'h3F);
+          reg_expect(REG_LANE_FLAGS + 16'(4 * lane), 32'h0, 32'h3F);
+        end
+      end
+    endtask
+
+    static task run_sweep();
+      start_sweep();
+      follow_sweep();
+    endtask
+
+    // Scoreboard self-check
+
+    // Check the scoreboard against the histogram model's vectors, and the fitter
+    // port against the fitter model's, before any stimulus.
+    static task check_vectors();
+      logic [31:0] vectors [VECTOR_SIZE];
+      logic [63:0] raw [TABLE_SIZE];
+      int position;
+      int cases;
+      int lane;
+      int mismatches;
+      longint valid_words;
+      longint dwell;
+      longint first;
+
+      for (int e = 0; e < TABLE_SIZE; e++) raw[e] = 'x;
+      $readmemh("tests/cases/stress_words.hex", raw);
+      table_entries = 0;
+      while (table_entries < TABLE_SIZE && !$isunknown(raw[table_entries])) begin
+        table_count[table_entries] = int'(raw[table_entries][63:48]);
+        table_word[table_entries] = raw[table_entries][42:0];
+        table_entries++;
+      end
+      if (table_entries == 0) report_error("tests/cases/stress_words.hex is missing or empty");
+
+      for (int e = 0; e < VECTOR_SIZE; e++) vectors[e] = 'x;
+      $readmemh("tests/cases/hist_vectors.hex", vectors);
+      if (vectors[0] !== VECTOR_MAGIC || vectors[1] !== N_BINS) begin
+        report_error($sformatf("tests/cases/hist_vectors.hex: header %h %h does not fit N_BINS %0d", vectors[0], vectors[1], N_BINS));
+        return;
+      end
+      cases = int'(vectors[2]);
+      position = 3;
+      mismatches = 0;
+      for (int c = 0; c < cases; c++) begin
+        set_stimulus(vectors[position], int'(vectors[position + 1]), int'(vectors[position + 2]));
+        lane = int'(vectors[position + 3]);
+        first = longint'(vectors[position + 4]);
+        dwell = longint'(vectors[position + 5]);
+        set_table_base(lane, longint'(vectors[position + 6]));
+        clear_expected(lane);
+        valid_words = add_window(lane, first, dwell);
+        if (valid_words != longint'(vectors[position + 7])) begin
+          report_error($sformatf("vector case %0d: %0d valid words, model %0d", c, valid_words, vectors[position + 7]));
+        end
+        position += 8;
+        for (int row = 0; row < ROWS; row++) begin
+          for (int j = 0; j < BINS_PER_ROW; j++) begin
+            if (expected[lane][row][j] !== vectors[position]) mismatches++;
+            position++;
+          end
+        end
+      end
+      if (mismatches != 0) begin
+        report_error($sformatf("scoreboard differs from the histogram model in %0d counts", mismatches));
+      end
+      progress($sformatf("scoreboard compared with the histogram model on %0d cases, %0d counts differ; stress table %0d entries, %0d words",
+                         cases, mismatches, table_entries, table_length()));
+      fit_model::check_fit_vectors();
+    endtask
+
+    // Start-up
+
+    static task set_clocks(input real apb_ns = FAST_APB_NS);
+      logic [15:0] base_tag;
+      base_tag = 16'($urandom());
+      core_period = 0.709;
+      void'($value$plusargs("period_ns=%f", core_period));
+      apb_period = apb_ns;
+      scan_period = 10.0;
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        set_rx_ppm(lane, 0.0);
+        rx_first_edge[lane] = 0.05 + 0.137 * lane;
+        rx_stopped[lane] = 1'b0;
+        first_tag[lane] = base_tag + 16'(lane % 3);
+        tag_shift[lane] = '0;
+        lane_slot[lane] = 0;
+        load_count[lane] = 0;
+      end
+    endtask
+
+    // Power up with every reset asserted, release them, and wait for the clear.
+    static task power_up();
+      core_rst_value = 1'b0;
+      apb_rst_value = 1'b0;
+      rx_rst_value = '0;
+      sweep_settle = 64;
+      sweep_timeout = 1024;
+      default_ber_targets();
+      clocks_ready = 1'b1;
+      #(50.0);
+      rx_rst_value = '1;
+      apb_rst_value = 1'b1;
+      #(10.0);
+      core_rst_value = 1'b1;
+      wait_ready();
+      assertions_wanted = 1'b1;
+      checks_on = 1'b1;
+      progress("out of reset, banks cleared");
+    endtask
+
+    static function void default_ber_targets();
+      for (int k = 0; k < 4; k++) begin
+        ber_target[k] = fit_model::ber_target_reset(k);
+      end
+    endfunction
+
+    // Common steps
+
+    static task wait_slot(input int lane, input longint slot);
+      while (lane_slot[lane] < slot) #(0.5);
+    endtask
+
+    // Wait until phase k has been taken by the follower.
+    static task wait_taken(input int k);
+      while (phases_taken <= k) #(2.0);
+    endtask
+
+    // Shuffle 0 to N_LANES - 1.
+    static task shuffle(output int order [N_LANES]);
+      int other;
+      int temp;
+      for (int lane = 0; lane < N_LANES; lane++) order[lane] = lane;
+      for (int lane = N_LANES - 1; lane > 0; lane--) begin
+        other = $urandom_range(lane, 0);
+        temp = order[lane];
+        order[lane] = order[other];
+        order[other] = temp;
+      end
+    endtask
+
+    // Read the first rows of one bank of a lane and expect zero.
+    static task expect_bank_zero(input int lane, input int bank, input int rows = ROWS);
+      logic [HIST_ROW_W-1:0] data;
+      real saved_period;
+      int nonzero;
+      saved_period = apb_period;
+      apb_period = FAST_APB_NS;
+      reg_write(REG_HIST_BANK, 32'(bank));
+      nonzero = 0;
+      for (int row = 0; row < rows; row++) begin
+        hist_read(lane, row, data);
+        if (data !== '0) begin
+          nonzero++;
+          if (nonzero <= 2) report_error($sformatf("lane %0d bank %0d row %0d reads %032h after the clear", lane, bank, row, data));
+        end
+      end
+      apb_period = saved_period;
+      progress($sformatf("lane %0d bank %0d: %0d rows read, %0d not zero", lane, bank, rows, nonzero));
+    endtask
+
+    // Expect every register at its reset value.
+    static task expect_reset_values();
+      reg_expect(REG_CTRL, 32'h0);
+      reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFDF);
+      reg_expect(REG_IRQ_ENABLE, 32'h0);
+      reg_expect(REG_LANE_ENABLE, 32'hFF);
+      reg_expect(REG_PHASE_RANGE, 32'h1F00);
+      reg_expect(REG_DWELL_WORDS, 32'h10000);
+      reg_expect(REG_SETTLE_WORDS, 32'd64);
+      reg_expect(REG_TIMEOUT, 32'd1024);
+      for (int k = 0; k < 4; k++) reg_expect(REG_BER_TARGET + 16'(4 * k), 32'(fit_model::ber_target_reset(k)));
+      for (int lane = 0; lane < N_LANES; lane++) reg_expect(REG_LANE_FLAGS + 16'(4 * lane), 32'h0);
+      reg_expect(REG_HIST_BANK, 32'h0);
+      for (int w = 0; w < 8; w++) reg_expect(REG_ROW_VALID + 16'(4 * w), 32'h0);
+    endtask
+
+    // Tests
+
+    // Full ppm spread and 8 words of skew; every histogram of every lane
+    // compared. Every word is valid and every lane runs at its full word
+    // rate, so with +workload the run is also the sustained workload: the APB
+    // clock keeps its own period through the window and the throughput is
+    // printed. The fit is left running, since other runs check the rows.
+    static task test_accept();
+      int ppm_order [N_LANES];
+      int skew_order [N_LANES];
+      logic [15:0] base;
+      bit workload;
+      realtime dwell_start;
+      realtime dwell_end;
+      workload = $test$plusargs("workload");
+      set_clocks(workload ? 5.0 : FAST_APB_NS);
+      shuffle(ppm_order);
+      shuffle(skew_order);
+      base = 16'(32'h10000 - 700 - $urandom_range(300, 0));
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        set_rx_ppm(lane, -100.0 + 200.0 * real'(ppm_order[lane]) / 7.0);
+        first_tag[lane] = base + 16'((skew_order[lane] * 8) / 7);
+        progress($sformatf("lane %0d: %0.1f ppm, rx period %0.6f ns, tag skew %0d words", lane,
+                           -100.0 + 200.0 * real'(ppm_order[lane]) / 7.0, rx_period[lane], (skew_order[lane] * 8) / 7));
+      end
+      power_up();
+      plan_sweep(31, 1, 1024, 8'hFF, 1'b1, 8'hFF);
+      sweep_no_fit = 1'b1;
+      read_valid_words = 0;
+      read_design_hits = 0;
+      fork
+        run_sweep();
+        begin
+          wait_taken(0);
+          wait_slot(0, phase_first_slot[0][0]);
+          dwell_start = $realtime;
+          wait_slot(0, phase_first_slot[0][0] + sweep_dwell);
+          dwell_end = $realtime;
+        end
+      join
+      if (16'(phase_start[0] + 16'(sweep_dwell)) < phase_start[0]) begin
+        progress("the window crossed tag 0xFFFF");
+      end
+      check_lane_flags();
+      progress($sformatf("%0d hits counted by the design in %0d valid words", read_design_hits, read_valid_words));
+      if (read_design_hits != 4 * read_valid_words) begin
+        report_error("the design did not count four hits a word");
+      end
+      if (workload) begin
+        $display("FIGURE hits_per_word %0.4f", real'(read_design_hits) / real'(read_valid_words));
+        $display("FIGURE dwell_start_ns %0.1f", dwell_start);
+        $display("FIGURE dwell_end_ns %0.1f", dwell_end);
+      end
+    endtask
+
+    // Counter stress on lane 5, whose spills pass the extra register stage:
+    // same-bin collisions, every row of patterns 5 and 10 flagged,
+    // back-to-back spills of one row and three carries on one bin, then a
+    // dwell in the same bank after the fitter's clear.
+    static task test_collide();
+      bit stress_bank;
+      set_clocks();
+      power_up();
+      set_stimulus(seed, PROFILE_TABLE, 0);
+      plan_sweep(5, 1, table_length(), 8'h20, 1'b1, 8'h20);
+      phase_table[0] = 8'h20;
+      run_sweep();
+
+      stress_bank = phase_bank[0];
+
+      // Collisions from a narrow eye, in the stress window's bank, which
+      // the fitter has cleared. The banks alternate phase by phase, so a
+      // second sweep reaches that bank if the first does not.
+      set_stimulus(seed + 1, PROFILE_COLLIDE, 16);
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        plan_sweep(6 + attempt, 1, 1024, 8'h20, 1'b1, 8'h20);
+        run_sweep();
+        progress($sformatf("collisions held in bank %0d, the stress window in bank %0d", phase_bank[0], stress_bank));
+        if (phase_bank[0] == stress_bank) break;
+      end
+      if (phase_bank[0] != stress_bank) report_error("no dwell reached the stress window's bank again");
+    endtask
+
+    // Each reset alone and all together, at their minimum lengths.
+    static task test_resets();
+      set_clocks();
+      power_up();
+      resets_cleared_banks();
+      resets_core_alone();
+      resets_core_in_write();
+      resets_apb_alone();
+      resets_together();
+    endtask
+
+    // The first dwell after power-up against the model, with memories that
+    // start unknown, then the other bank, which must read zero.
+    static task resets_cleared_banks();
+      plan_sweep(0, 1, 512, 8'h01, 1'b1, 8'h01);
+      run_sweep();
+      expect_bank_zero(0, phase_bank[0] ? 0 : 1, 32);
+    endtask
+
+    // Core reset alone in mid-dwell, with accesses during it and in the first
+    // APB cycle after it.
+    static task resets_core_alone();
+      realtime asserted;
+      logic [31:0] rdata;
+      logic error;
+      bit completed;
+      plan_sweep(1, 1, 2048, 8'h81);
+      start_sweep();
+      take_phase(0);
+      wait_slot(7, phase_first_slot[0][7] + 500 + $urandom_range(200, 0));
+      progress("core reset in mid-dwell");
+      asserted = $realtime;
+      core_rst_value = 1'b0;
+      #(15.0);
+      reg_refused(1'b1, REG_SETTLE_WORDS, 32'h155);
+      reg_refused(1'b0, REG_ID);
+      if (asserted + 40.0 > $realtime) #(asserted + 40.0 - $realtime);
+      core_rst_value = 1'b1;
+      apb_access(1'b1, REG_SETTLE_WORDS, 32'h2AA, rdata, error, completed);
+      if (!completed) report_error("write in the first cycle after the core reset never completed");
+      progress($sformatf("write in the first APB cycle after the core reset: pslverr %b", error));
+      wait_ready();
+      reg_expect(REG_SETTLE_WORDS, error ? 32'd64 : 32'h2AA);
+      reg_write(REG_SETTLE_WORDS, 32'd64);
+      expect_reset_values();
+      for (int i = 0; i < N_LANES; i++) begin
+        if (phase_code_now[i] !== 5'h0) report_error($sformatf("phase%0d_code is %0d after a core reset", i, phase_code_now[i]));
+      end
+      plan_sweep(2, 1, 1024, 8'h80);
+      run_sweep();
+    endtask
+
+    // Core reset at its minimum length in APB cycles 0, 2 and 4 of a write;
+    // the write ends, and the next transfers are applied exactly once.
+    static task resets_core_in_write();
+      logic [31:0] rdata;
+      logic error;
+      bit completed;
+      real saved_period;
+      saved_period = apb_period;
+      apb_period = 5.0;
+      for (int offset = 0; offset < 6; offset += 2) begin
+        reg_write(REG_TIMEOUT, 32'd3000 + 32'(offset));
+        apb_lock();
+        apb_call(1'b1, REG_TIMEOUT, 32'd4000 + 32'(offset), rdata, error, completed, 1'b0, offset, 1'b1);
+        apb_unlock();
+        if (!completed) report_error($sformatf("write cut by a core reset %0d cycles in never completed", offset));
+        wait_ready();
+        reg_expect(REG_TIMEOUT, 32'd1024);
+        reg_write(REG_TIMEOUT, 32'd500 + 32'(offset));
+        reg_write(REG_DWELL_WORDS, 32'd77);
+        #(100.0);
+        reg_expect(REG_TIMEOUT, 32'd500 + 32'(offset));
+        reg_expect(REG_DWELL_WORDS, 32'd77);
+      end
+      progress("core resets in each cycle of a write: every write ended, none repeated");
+      apb_period = saved_period;
+    endtask
+
+    // APB reset alone in APB cycles 0, 2, 4 and 6 of a write, with a sweep
+    // going on.
+    static task resets_apb_alone();
+      int refused;
+      logic [31:0] rdata;
+      logic [31:0] earlier;
+      logic error;
+      bit completed;
+      real saved_period;
+      saved_period = apb_period;
+      apb_period = 5.0;
+      plan_sweep(3, 1, 2500, 8'h10);
+      fork
+        run_sweep();
+        begin
+          wait_taken(0);
+          earlier = 32'd1000;
+          reg_write(REG_TIMEOUT, earlier);
+          for (int offset = 0; offset < 7; offset += 2) begin
+            apb_lock();
+            apb_call(1'b1, REG_TIMEOUT, 32'd2000 + 32'(offset), rdata, error, completed, 1'b0, offset);
+            refused = 0;
+            forever begin
+              apb_call(1'b0, REG_TIMEOUT, 32'h0, rdata, error, completed);
+              if (!completed) report_error("read after an APB reset never completed");
+              if (error === 1'b0 || refused > 20) break;
+              refused++;
+            end
+            apb_unlock();
+            progress($sformatf("APB reset %0d cycles into a write: %0d accesses refused after it", offset, refused));
+            if (rdata !== earlier && rdata !== 32'd2000 + 32'(offset)) begin
+              report_error($sformatf("TIMEOUT reads %0d after a write cut by the APB reset", rdata));
+            end
+            reg_write(REG_TIMEOUT, 32'd1000 + 32'(offset));
+            #(100.0);
+            reg_expect(REG_TIMEOUT, 32'd1000 + 32'(offset));
+            earlier = 32'd1000 + 32'(offset);
+          end
+          reg_write(REG_TIMEOUT, 32'(sweep_timeout));
+          apb_period = saved_period;
+        end
+      join
+    endtask
+
+    // All resets together, at their minimum lengths, from a random point of
+    // a sweep, then a clean dwell.
+    static task resets_together();
+      plan_sweep(20, 1, 800, 8'h06);
+      start_sweep();
+      #(real'($urandom_range(1200, 200)));
+      progress("all resets together");
+      rx_rst_value = '0;
+      apb_rst_value = 1'b0;
+      core_rst_value = 1'b0;
+      #(10.0);
+      rx_rst_value = '1;
+      #(30.0);
+      apb_rst_value = 1'b1;
+      core_rst_value = 1'b1;
+      wait_ready();
+      plan_sweep(21, 1, 1024, 8'h06, 1'b1, 8'h04);
+      run_sweep();
+    endtask
+
+    // rx resets of one lane at their minimum length, in each slot of the
+    // elastic buffer's 16, around its phase commands and tag returns.
+    static task test_rx_resets();
+      int lane;
+      set_clocks();
+      power_up();
+      lane = $urandom_range(7, 0);
+      rx_resets_in_buffer(lane);
+      rx_resets_at_command(lane);
+    endtask
+
+    // Reset the lane's rx side with its write pointer at each of the 16
+    // entries, with traffic going, and check the next window after each eight.
+    static task rx_resets_in_buffer(input int lane);
+      for (int group = 0; group < 2; group++) begin
+        for (int entry = 8 * group; entry < 8 * group + 8; entry++) begin
+          wait_slot(lane, lane_slot[lane] + 64 + entry);
+          pulse_rx_reset(lane);
+        end
+        progress($sformatf("lane %0d: rx resets with the write pointer at entries %0d to %0d", lane, 8 * group, 8 * group + 7));
+        plan_sweep(4 + group, 1, 256, 8'h01 << lane, group == 1, 8'h01 << lane);
+        run_sweep();
+      end
+    endtask
+
+    // Reset the lane's rx side at steps of one rx cycle across a phase
+    // command and the return of its tag. The command is that of the second
+    // phase, sent when the first phase's windows end. Each trial ends with a
+    // core reset, and a clean sweep follows the last.
+    static task rx_resets_at_command(input int lane);
+      realtime command_delay;
+      realtime window_end;
+      realtime pulse_time;
+      int given_up;
+      int other;
+      other = (lane + 4) % N_LANES;
+      given_up = 0;
+      command_delay = 0.0;
+      for (int step = 0; step < 9; step++) begin
+        plan_sweep(10, 2, 64, (8'h01 << lane) | (8'h01 << other), 1'b1);
+        sweep_trailing = 0;
+        start_sweep();
+        take_phase(0);
+        wait_slot(lane, phase_first_slot[0][lane] + sweep_dwell);
+        window_end = $realtime;
+        if (step == 0) begin
+          take_phase(1);
+          command_delay = load_time[lane][(consumed[lane] - 1) % LOAD_DEPTH] - window_end;
+          progress($sformatf("lane %0d applies the next phase %0.1f ns after its window ends", lane, command_delay));
+        end else begin
+          pulse_time = window_end + command_delay + rx_period[lane] * real'(step - 6);
+          if (pulse_time > $realtime) #(pulse_time - $realtime);
+          pulse_rx_reset(lane);
+          #(300.0);
+          if (load_count[lane] == consumed[lane]) given_up++;
+        end
+        wait_status(32'b1 << STATUS_HELD, 32'b1 << STATUS_HELD, 20000.0, "first phase held");
+        pulse_core_reset();
+        wait_ready();
+      end
+      progress($sformatf("lane %0d: 8 rx resets around a phase command, the lane gave no tag after %0d", lane, given_up));
+      plan_sweep(20, 1, 512, (8'h01 << lane) | (8'h01 << other));
+      run_sweep();
+    endtask
+
+    // Lanes disabled and enabled.
+    static task test_enables();
+      int loads [N_LANES];
+      set_clocks();
+      power_up();
+
+      // no lane at all
+      for (int lane = 0; lane < N_LANES; lane++) loads[lane] = load_count[lane];
+      plan_sweep(0, 1, 256, 8'h00);
+      run_sweep();
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        if (load_count[lane] != loads[lane]) report_error($sformatf("lane %0d took a phase with no lane enabled", lane));
+      end
+      for (int w = 0; w < 8; w++) reg_expect(REG_ROW_VALID + 16'(4 * w), 32'h0);
+
+      // every lane idle through both resets, then lane 0 alone
+      progress("core and rx resets with every lane disabled");
+      fork
+        pulse_core_reset();
+        for (int lane = 0; lane < N_LANES; lane++) begin
+          automatic int l = lane;
+          fork
+            pulse_rx_reset(l);
+          join_none
+        end
+      join
+      #(20.0);
+      wait_ready();
+      for (int lane = 0; lane < N_LANES; lane++) loads[lane] = load_count[lane];
+      plan_sweep(1, 1, 1024, 8'h01, 1'b1, 8'h01);
+      run_sweep();
+      for (int lane = 1; lane < N_LANES; lane++) begin
+        if (load_count[lane] != loads[lane]) report_error($sformatf("disabled lane %0d took a phase", lane));
+      end
+
+      enables_around_window_end(2, 3);
+    endtask
+
+    // Clear a lane's enable at steps around the end of its window, so that it
+    // leaves the next phase while its flush goes on.
+    static task enables_around_window_end(input int lane, input int other);
+      int row;
+      logic [31:0] valid_word;
+      longint window_end;
+      for (int trial = 0; trial < 2; trial++) begin
+        plan_sweep(8 + 2 * trial, 2, 300 + trial, (8'h01 << lane) | (8'h01 << other), trial == 0, 8'h01 << lane);
+        phase_maybe_out[1][lane] = 1'b1;
+        fork
+          run_sweep();
+          begin
+            wait_taken(0);
+            window_end = phase_first_slot[0][lane] + sweep_dwell;
+            wait_slot(lane, window_end - 10 + 8 * trial);
+            reg_write(REG_LANE_ENABLE, 32'h01 << other);
+          end
+        join
+        row = ((sweep_first + 1) % 32) * 8 + lane;
+        reg_read(REG_ROW_VALID + 16'(4 * (row / 32)), valid_word);
+        if (!phase_set[1][lane] && valid_word[row % 32] !== 1'b0) begin
+          report_error($sformatf("lane %0d left phase %0d but its row is valid", lane, (sweep_first + 1) % 32));
+        end
+        progress($sformatf("lane %0d disabled %0d slots from its window end: %s the next phase", lane, -10 + 8 * trial,
+                           phase_set[1][lane] ? "still in" : "left out of"));
+      end
+    endtask
+
+    // Missed start, tag slip, overflow, a lane without slots, and abort.
+    static task test_errors();
+      set_clocks();
+      power_up();
+
+      // start tag already passed
+      progress("missed start");
+      sweep_settle = 1;
+      plan_sweep(0, 1, 256, 8'h01);
+      expect_flags(0, 0, 6'h01);
+      run_sweep();
+      sweep_settle = 64;
+
+      // a tag slip, and an overflow, which needs an rx clock faster than the
+      // core clock
+      progress("tag slip and overflow");
+      plan_sweep(1, 1, 1200, 8'h18);
+      phase_flags[0][4] = 6'h02;
+      expect_flags(0, 3, 6'h04, 6'h3D);
+      fork
+        run_sweep();
+        begin
+          wait_taken(0);
+          wait_slot(4, phase_first_slot[0][4] + 100);
+          tag_shift[4] += 16'd3;
+          progress($sformatf("lane 4: tag 0x%04h at slot %0d of the window, 0x%04h at the next", tag_of(4, lane_slot[4]) - 16'd3,
+                             lane_slot[4] - phase_first_slot[0][4], tag_of(4, lane_slot[4] + 1)));
+          wait_slot(3, phase_first_slot[0][3] + 300);
+
+          // The design's pointer checks assume the clock ratio, which an
+          // overflow needs broken, so they rest meanwhile.
+          assertions_wanted = 1'b0;
+          rx_period[3] = 0.5;
+          #(100.0);
+          set_rx_ppm(3, 0.0);
+          #(50.0);
+          assertions_wanted = 1'b1;
+        end
+      join
+
+      // lane 6 without slots: rx_clk6 stopped, then rx_rst_n6 held low
+      sweep_timeout = 200;
+      progress("rx_clk6 stopped in mid-dwell and across a phase command");
+      plan_sweep(2, 2, 700, 8'h41);
+      expect_flags(0, 6, 6'h08);
+      expect_flags(1, 6, 6'h08);
+      phase_dead[1][6] = 1'b1;
+      phase_timed_out[1][6] = 1'b1;
+      fork
+        run_sweep();
+        begin
+          wait_taken(0);
+          wait_slot(6, phase_first_slot[0][6] + 400);
+          rx_stopped[6] = 1'b1;
+        end
+      join
+      rx_rst_value[6] = 1'b0;
+      rx_stopped[6] = 1'b0;
+      #(20.0);
+      rx_rst_value[6] = 1'b1;
+      #(20.0);
+      consumed[6] = load_count[6];
+
+      progress("rx_rst_n6 held low in mid-dwell and across a phase command");
+      plan_sweep(5, 2, 700, 8'h41);
+      expect_flags(0, 6, 6'h10);
+      expect_flags(1, 6, 6'h10);
+      phase_dead[1][6] = 1'b1;
+      fork
+        run_sweep();
+        begin
+          wait_taken(0);
+          wait_slot(6, phase_first_slot[0][6] + 300);
+          rx_rst_value[6] = 1'b0;
+          #(50.0);
+          reg_expect(REG_LANE_FLAGS + 16'(4 * 6), 32'h100, 32'h100);
+          wait_taken(1);
+          wait_slot(0, phase_first_slot[1][0] + 400);
+          rx_rst_value[6] = 1'b1;
+          #(50.0);
+          reg_expect(REG_LANE_FLAGS + 16'(4 * 6), 32'h000, 32'h100);
+        end
+      join
+      sweep_timeout = 1024;
+
+      // abort in mid-dwell ends the sweep after the current phase
+      progress("abort");
+      plan_sweep(9, 1, 1000, 8'h01);
+      sweep_programmed = 4;
+      expect_flags(0, 0, 6'h20);
+      fork
+        run_sweep();
+        begin
+          wait_taken(0);
+          wait_slot(0, phase_first_slot[0][0] + 400);
+          reg_write(REG_CTRL, 32'b1 << CTRL_ABORT);
+        end
+      join
+    endtask
+
+    // Result rows against the reference, flush ends, other BER targets, and
+    // phases shorter than a fit.
+    static task test_fit();
+      set_clocks();
+      power_up();
+      fit_flush_last(0, 3);
+      for (int k = 0; k < 4; k++) ber_target[k] = 16'($urandom_range(16'h4000, 16'h0800));
+      fit_flush_last(7, 4);
+      default_ber_targets();
+
+      progress("three phases, each shorter than a fit");
+      plan_sweep(20, 3, 200, 8'h20);
+      run_sweep();
+    endtask
+
+    // Make one lane end its window last, with the hits of its last word in
+    // row 0, the first row flushed.
+    static task fit_flush_last(input int lane, input int other);
+      mon_word_t word;
+      progress($sformatf("lane %0d flushing last, BER targets %04h %04h %04h %04h", lane, ber_target[0], ber_target[1],
+                         ber_target[2], ber_target[3]));
+      for (int i = 0; i < N_LANES; i++) set_rx_ppm(i, i == lane ? -100.0 : 100.0);
+      tag_shift[lane] -= 16'd8;
+      word.valid = 1'b1;
+      word.prior = 2'd0;
+      word.decision = 8'h00;
+      word.sample = {8'(bin_sample(3)), 8'(bin_sample(2)), 8'(bin_sample(1)), 8'(bin_sample(0))};
+      set_stimulus(seed + 7 + lane, PROFILE_TABLE, 0);
+      table_entries = 1;
+      table_count[0] = 1;
+      table_word[0] = word;
+      plan_sweep(12 + lane, 1, 2048, (8'h01 << lane) | (8'h01 << other), 1'b1, 8'h01 << lane);
+      table_offset = sweep_dwell - 1;
+      phase_table[0] = 8'h01 << lane;
+      run_sweep();
+      for (int i = 0; i < N_LANES; i++) set_rx_ppm(i, 0.0);
+    endtask
+
+    // Addresses that the register map leaves out
+    localparam logic [15:0] UNLISTED [12] = '{16'h0034, 16'h0038, 16'h003C, 16'h0064, 16'h0068, 16'h007C,
+                                               16'h00A0, 16'h00FC, 16'h0100, 16'h1FFC, 16'h4000, 16'h7FFC};
+
+    // Registers, errors, back-to-back transfers and reads of result rows that
+    // the fusion writes meanwhile.
+    static task test_apb();
+      logic [31:0] values [8];
+      logic [31:0] rdata;
+      logic error;
+      bit completed;
+      set_clocks();
+      power_up();
+
+      progress("reset values");
+      reg_expect(REG_ID, ID_VALUE);
+      expect_reset_values();
+      if (irq_now !== 1'b0) report_error("irq high after reset");
+
+      progress("read-write fields");
+      apb_write_read(REG_CTRL, 32'hFFFF_FFF8 | 32'h4, 32'h4);
+      reg_write(REG_CTRL, 32'h0);
+      apb_write_read(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h6);
+      apb_write_read(REG_IRQ_ENABLE, 32'h0, 32'h0);
+      apb_write_read(REG_LANE_ENABLE, 32'hFFFF_FF5A, 32'h5A);
+      apb_write_read(REG_LANE_ENABLE, 32'hFFFF_FFFF, 32'hFF);
+      apb_write_read(REG_PHASE_RANGE, 32'hFFFF_FFFF, 32'h1F1F);
+      apb_write_read(REG_PHASE_RANGE, 32'h0000_0A15, 32'h0A15);
+      apb_write_read(REG_DWELL_WORDS, 32'hFFFF_FFFF, 32'h1FFF_FFFF);
+      apb_write_read(REG_DWELL_WORDS, 32'h0, 32'h0);
+      apb_write_read(REG_SETTLE_WORDS, 32'hFFFF_1234, 32'h1234);
+      apb_write_read(REG_TIMEOUT, 32'hFFFF_ABCD, 32'hABCD);
+      for (int k = 0; k < 4; k++) begin
+        apb_write_read(REG_BER_TARGET + 16'(4 * k), 32'hFFFF_0000 | 32'(16'h1111 * (k + 1)), 32'(16'h1111 * (k + 1)));
+      end
+      apb_write_read(REG_HIST_BANK, 32'hFFFF_FFFF, 32'h1);
+      apb_write_read(REG_HIST_BANK, 32'h0, 32'h0);
+      reg_expect(REG_LANE_ENABLE | 16'h3, 32'hFF);
+
+      progress("refused accesses");
+      reg_refused(1'b1, REG_ID);
+      reg_expect(REG_ID, ID_VALUE);
+      for (int w = 0; w < 8; w++) reg_refused(1'b1, REG_ROW_VALID + 16'(4 * w));
+      reg_refused(1'b1, RESULT_WINDOW);
+      reg_refused(1'b1, RESULT_WINDOW + 16'h1FE4);
+      reg_refused(1'b1, HIST_WINDOW);
+      reg_refused(1'b1, HIST_WINDOW + 16'h7FFC);
+      reg_refused(1'b0, HIST_WINDOW | 16'(ROWS << 4));
+      reg_refused(1'b0, HIST_WINDOW | 16'(5 << 12) | 16'(255 << 4) | 16'h4);
+      foreach (UNLISTED[i]) begin
+        reg_refused(1'b0, UNLISTED[i]);
+        reg_refused(1'b1, UNLISTED[i]);
+      end
+
+      progress("back-to-back transfers at the APB clock's own period");
+      apb_period = 5.0;
+      for (int i = 0; i < 8; i++) values[i] = $urandom();
+      apb_lock();
+      apb_call(1'b1, REG_SETTLE_WORDS, values[0], rdata, error, completed, 1'b1);
+      apb_call(1'b1, REG_TIMEOUT, values[1], rdata, error, completed, 1'b1);
+      apb_call(1'b1, REG_DWELL_WORDS, values[2], rdata, error, completed, 1'b1);
+      apb_call(1'b0, REG_SETTLE_WORDS, 32'h0, rdata, error, completed, 1'b1);
+      if (rdata !== (values[0] & 32'hFFFF) || error !== 1'b0) report_error($sformatf("back-to-back read of SETTLE_WORDS: 0x%08h", rdata));
+      apb_call(1'b0, REG_TIMEOUT, 32'h0, rdata, error, completed, 1'b1);
+      if (rdata !== (values[1] & 32'hFFFF) || error !== 1'b0) report_error($sformatf("back-to-back read of TIMEOUT: 0x%08h", rdata));
+      apb_call(1'b1, REG_PHASE_RANGE, values[3], rdata, error, completed, 1'b1);
+      apb_call(1'b0, REG_DWELL_WORDS, 32'h0, rdata, error, completed, 1'b1);
+      if (rdata !== (values[2] & 32'h1FFF_FFFF) || error !== 1'b0) report_error($sformatf("back-to-back read of DWELL_WORDS: 0x%08h", rdata));
+      apb_call(1'b0, REG_PHASE_RANGE, 32'h0, rdata, error, completed, 1'b1);
+      if (rdata !== (values[3] & 32'h1F1F) || error !== 1'b0) report_error($sformatf("back-to-back read of PHASE_RANGE: 0x%08h", rdata));
+      apb_call(1'b0, 16'h0034, 32'h0, rdata, error, completed, 1'b1);
+      if (error !== 1'b1) report_error("back-to-back read of an unlisted address without pslverr");
+      apb_call(1'b0, REG_ID, 32'h0, rdata, error, completed, 1'b1);
+      if (rdata !== ID_VALUE || error !== 1'b0) report_error($sformatf("back-to-back read of ID: 0x%08h", rdata));
+      apb_unlock();
+      progress($sformatf("%0d transfers so far, %0d wait cycles in all", apb_transfers, apb_wait_cycles));
+      apb_period = FAST_APB_NS;
+      reg_write(REG_DWELL_WORDS, 32'h10000);
+      reg_write(REG_SETTLE_WORDS, 32'd64);
+      reg_write(REG_TIMEOUT, 32'd1024);
+
+      progress("status, interrupts and lane flags");
+      reg_write(REG_IRQ_ENABLE, 32'h6);
+      sweep_settle = 1;
+      plan_sweep(0, 1, 64, 8'h80);
+      expect_flags(0, 7, 6'h01);
+      start_sweep();
+      wait_status(32'h3, 32'h2, 100000.0, "sweep end");
+      reg_expect(REG_STATUS, 32'h6, 32'h7);
+      reg_expect(REG_LANE_FLAGS + 16'd28, 32'h1, 32'h13F);
+      reg_expect(REG_LANE_FLAGS, 32'h0, 32'h13F);
+      #(40.0);
+      if (irq_now !== 1'b1) report_error("irq low with DONE and FAULT enabled");
+      reg_write(REG_IRQ_ENABLE, 32'h4);
+      reg_write(REG_STATUS, 32'h2);
+      reg_expect(REG_STATUS, 32'h4, 32'h7);
+      #(40.0);
+      if (irq_now !== 1'b1) report_error("irq low with FAULT set and enabled");
+      reg_write(REG_STATUS, 32'h4);
+      reg_expect(REG_STATUS, 32'h0, 32'h7);
+      #(40.0);
+      if (irq_now !== 1'b0) report_error("irq high with DONE and FAULT clear");
+      reg_write(REG_LANE_FLAGS + 16'd28, 32'h3F);
+      reg_expect(REG_LANE_FLAGS + 16'd28, 32'h0, 32'h13F);
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      sweep_settle = 64;
+
+      apb_result_read_gaps();
+    endtask
+
+    static task apb_write_read(input logic [15:0] address, input logic [31:0] data, input logic [31:0] expected_value);
+      reg_write(address, data);
+      reg_expect(address, expected_value);
+    endtask
+
+    // Read the result rows of one 8-lane sweep again and again while the
+    // fusion writes them, one lane after the other, with a ROW_VALID probe
+    // after each word to find the gap that each write fell in. A START in
+    // mid-sweep must be ignored. Lanes 0 and 1 time the writes; each later
+    // lane starts its reads so that its write falls after a chosen word.
+    static task apb_result_read_gaps();
+      logic [RESULT_ROW_W-1:0] old_row [N_LANES];
+      logic [RESULT_ROW_W-1:0] row_data;
+      logic [31:0] word;
+      logic [31:0] probe;
+      logic error;
+      bit completed;
+      bit done;
+      int row;
+      int gap;
+      int loads;
+      int target;
+      int count;
+      bit [7:0] covered;
+      realtime low [N_LANES];
+      realtime high [N_LANES];
+      realtime probe_end;
+      realtime step;
+      realtime spacing;
+      realtime started;
+      realtime predicted;
+      covered = '0;
+      for (int lane = 0; lane < N_LANES; lane++) result_read(24 * 8 + lane, old_row[lane]);
+      plan_sweep(24, 1, 64, 8'hFF);
+      start_sweep();
+      take_phase(0);
+      expect_phase(0);
+      loads = load_count[0];
+      reg_write(REG_CTRL, 32'b1 << CTRL_START);
+      step = 0.0;
+      spacing = 0.0;
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        row = 24 * 8 + lane;
+        low[lane] = 0.0;
+        high[lane] = 1.0e9;
+        if (lane >= 2) begin
+          target = 0;
+          while (target < 6 && covered[target]) target++;
+          spacing = ((low[lane - 1] + high[lane - 1]) - (low[0] + high[0])) / 2.0 / real'(lane - 1);
+          predicted = (low[lane - 1] + high[lane - 1]) / 2.0 + spacing;
+          started = phase_taken_time[0] + predicted - (real'(target) + 0.5) * step;
+          if (started > $realtime) #(started - $realtime);
+        end
+        started = $realtime;
+        probe_end = $realtime;
+        done = 1'b0;
+        gap = -1;
+        while (!done) begin
+          apb_lock();
+          for (int w = 0; w < 8; w++) begin
+            apb_call(1'b0, RESULT_WINDOW | 16'(row << 5) | 16'(w << 2), 32'h0, word, error, completed, 1'b1);
+            row_data[32*w +: 32] = word;
+            apb_call(1'b0, REG_ROW_VALID + 16'(4 * (row / 32)), 32'h0, probe, error, completed, 1'b1);
+            if (probe[row % 32] === 1'b1 && gap < 0) begin
+              gap = w;
+              low[lane] = probe_end - phase_taken_time[0];
+              high[lane] = $realtime - phase_taken_time[0];
+            end
+            probe_end = $realtime;
+          end
+          apb_unlock();
+          if (step == 0.0) step = ($realtime - started) / 8.0;
+          if (row_data === expect_row[0][lane]) begin
+            done = 1'b1;
+          end else if (row_data !== old_row[lane]) begin
+            report_error($sformatf("result row %0d read as a mix of two rows:\n  read %064h\n  old  %064h\n  new  %064h", row,
+                                   row_data, old_row[lane], expect_row[0][lane]));
+            done = 1'b1;
+          end
+        end
+        if (gap >= 0) covered[gap] = 1'b1;
+        progress($sformatf("result row %0d: all eight words from one sweep, the fusion write after word %0d", row, gap));
+      end
+      wait_status(32'h3, 32'h2, 100000.0, "sweep end");
+      reg_write(REG_STATUS, 32'h6);
+      if (load_count[0] != loads) report_error("a START while busy started another sweep");
+      count = 0;
+      for (int w = 0; w < 7; w++) count += covered[w];
+      progress($sformatf("the fusion writes fell after words (bit mask) 0x%02h, %0d of the 7 gaps between words", covered, count));
+      if (count < 5) report_error("the fusion writes fell in fewer than 5 of the 7 gaps between words");
+    endtask
+
+    // Run the test that the plusargs name.
+    static task run();
+      $display("%t run %s, seed %0d", $realtime, test_name, seed);
+      check_vectors();
+      if (error_count != 0) finish_run();
+      set_stimulus(seed, PROFILE_EYE, 0);
+      case (test_name)
+        "accept": test_accept();
+        "collide": test_collide();
+        "resets": test_resets();
+        "rx_resets": test_rx_resets();
+        "enables": test_enables();
+        "errors": test_errors();
+        "fit": test_fit();
+        "apb": test_apb();
+        default: report_error($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
