@@ -7,7 +7,7 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-set lanes {0 1 2 3 4 5 6 7}
+set lane_numbers {0 1 2 3 4 5 6 7}
 
 # Clocks
 if {$mode eq "shift"} {
@@ -16,7 +16,7 @@ if {$mode eq "shift"} {
     set_clock_uncertainty -hold 8 [get_clocks scan_clk]
     set core_clock scan_clk
     set apb_clock scan_clk
-    foreach lane $lanes {
+    foreach lane $lane_numbers {
         set rx_clock($lane) scan_clk
     }
 } else {
@@ -26,7 +26,7 @@ if {$mode eq "shift"} {
     create_clock -name apb_clk -period 5000 [get_ports apb_clk]
     set_clock_uncertainty -setup 150 [get_clocks apb_clk]
     set_clock_uncertainty -hold 8 [get_clocks apb_clk]
-    foreach lane $lanes {
+    foreach lane $lane_numbers {
         create_clock -name rx_clk$lane -period 1204.5 [get_ports rx_clk$lane]
         set_clock_uncertainty -setup 30 [get_clocks rx_clk$lane]
         set_clock_uncertainty -hold 8 [get_clocks rx_clk$lane]
@@ -78,7 +78,7 @@ set_output_delay {*}[at_mean_arrival $apb_clock] -min 0 $apb_outputs
 # Lane monitor ports, south edge
 # The top has no rx_clk registers: every mon and phase port runs straight to
 # its lane's pin, whose own constraints time it against the lane's rx_clk pin.
-foreach lane $lanes {
+foreach lane $lane_numbers {
     set monitor_inputs [get_ports "mon${lane}_valid mon${lane}_sample[*] mon${lane}_decision[*] mon${lane}_prior[*] mon${lane}_tag[*]"]
     set_input_delay {*}[at_mean_arrival $rx_clock($lane)] -max 480 $monitor_inputs
     set_input_delay {*}[at_mean_arrival $rx_clock($lane)] -min 0 $monitor_inputs
@@ -110,7 +110,7 @@ if {$mode eq "shift"} {
 }
 set_input_delay -clock $core_clock $reset_delay [get_ports core_rst_n]
 set_input_delay -clock $apb_clock $reset_delay [get_ports apb_presetn]
-foreach lane $lanes {
+foreach lane $lane_numbers {
     set_input_delay -clock $rx_clock($lane) $reset_delay [get_ports rx_rst_n$lane]
 }
 set reset_ports [get_ports {core_rst_n apb_presetn rx_rst_n*}]

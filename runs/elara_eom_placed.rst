@@ -131,3 +131,43 @@ No clock tree, routing or extraction; no hold repair; no buffer tree on
 ``scan_en`` in the second placement; no scan stitching of the top's own
 chains; the sign-off's grid, drop and routing checks have not
 run on the top.
+
+Placement with the lane's own views
+-----------------------------------
+
+The top was placed again on views written from the lane placed at
+``N_BINS = 32`` with its bands (run ``eom_lane-place-8``), after the phase
+sequence bit and the second phase command were added to the RTL. Synthesis
+gave 38,329 cells of the top's own, 8,814 of them registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Stand-in lane view
+     - Lane's own view
+   * - core_clk worst slack
+     - -0.6 ps
+     - -26.5 ps
+   * - Worst bound (``core_rst_n`` to ``u_lane[7]``)
+     - +4.4 ps
+     - -39.3 ps
+   * - rx_clk worst slack
+     - -329.6 ps (stand-in)
+     - +474.2 ps
+   * - Hold, ideal clocks
+     - -5.6 ps
+     - -5.6 ps
+
+The worst core_clk path runs from ``u_apb_core.access_addr[3]`` to
+``u_regs.response_data[4]``: the register read multiplexer, 258 ps of logic
+and 195 ps of wire. It is within the 35 ps aimed at for placement, and
+splitting the read decode over two cycles would recover it, since APB
+accesses take several core cycles.
+
+The raw ``core_rst_n`` crosses 754 um to lane 7 through 15 buffers in
+639.3 ps of its 600 ps bound. The layout tool buffers it on the lower
+metals. The next run gives the reset to lanes 5 to 7 sized repeaters on M6
+and M7, or launches those lanes' resets from registers placed beside them;
+until then the miss stands in the pending list.

@@ -11,7 +11,8 @@ eom_lane-place-5,eom_lane,placement,30.9,0.0,-6.4,,,6222.3,eom_lane-place-sizing
 eom_lane-early-1,eom_lane,early sign-off (placed DEF),,,,,,,eom_lane-early.rst
 eom_lane-early-2,eom_lane,early sign-off (placed DEF),,,,,,,eom_lane-early.rst
 eom_lane-early-3,eom_lane,early sign-off (placed DEF),,,,,,,eom_lane-early.rst
-elara_eom_place_2,elara_eom,placement,-329.6,-10711.2,-5.6,,,126533.3,elara_eom_placed.rst
-eom_lane-place-6,eom_lane,placement,41.2,0.0,-6.4,,,6258.4,
+elara_eom-place-2,elara_eom,placement,-329.6,-10711.2,-5.6,,,126533.3,elara_eom_placed.rst
+eom_lane-place-6,eom_lane,placement,41.2,0.0,-6.4,,,6258.4,eom_lane-place-guides.rst
 eom_lane-place-7,eom_lane,placement,38.6,0.0,-6.4,,,6446.5,eom_lane-place-guides.rst
 eom_lane-place-8,eom_lane,placement,34.9,0.0,-6.4,,,6252.4,eom_lane-place-guides.rst
+elara_eom-place-3,elara_eom,placement,-39.3,-151.9,-5.6,,,121518.6,elara_eom_placed.rst

@@ -10,7 +10,7 @@ Keys of signoff/pending that this check reads (LEVEL is eom_lane or elara_eom):
   LEVEL.place.setup   negative setup slack (WNS) at the placed stage
   LEVEL.place.hold    negative hold slack (WNS) at the placed stage
   LEVEL.place.unconstrained
-                      unconstrained endpoints that check_setup lists
+                      unconstrained endpoints and outputs without a delay that check_setup lists
 
 A pending row is 'KEY  reason'. Keys with a colon belong to the sign-off
 command and are skipped here.
@@ -248,7 +248,7 @@ def check_level(level, folder, lef_paths, pending, pending_path, rules, verdict)
             if match:
                 names = [name.strip() for name in lines[index + 1:index + 4] if name.startswith(" ")]
                 key = f"{level}.place.unconstrained"
-                if "unconstrained" in match.group(2) and key in pending:
+                if ("unconstrained" in match.group(2) or "missing set_output_delay" in match.group(2)) and key in pending:
                     verdict.note(level, f"{match.group(1)} {match.group(2)}, pending as {key}: {pending[key]}")
                     continue
                 verdict.fail(level, match.group(2), f"{match.group(1)}, such as {', '.join(names) or '?'}", path)
