@@ -66,13 +66,16 @@ doc/images/%_placed.png: $(BUILD)/%/placed.def scripts/render_layout.py
 # Continuous integration: the steps that scripts/ci.py runs in order
 .PHONY: ci check-function-eom_lane check-function-elara_eom check-early-eom_lane check-early-elara_eom
 SIGNOFF_CORES ?= 8
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# The lane is tested where it stands, by the top's bench, and the top's
+# mutant draw covers the lane's modules too, so the lane's run leaves it out.
+FUNCTION_CHECKS_elara_eom ?= lock,design,bench,mutants
+FUNCTION_CHECKS_eom_lane ?= lock,design,bench
 
 ci:
 	$(PYTHON) scripts/ci.py
 
 check-function-eom_lane check-function-elara_eom: check-function-%:
-	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.function
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS_$*) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.function
 
 check-early-eom_lane: $(BUILD)/eom_lane/placed.odb
 	signoff run signoff/eom_lane.toml --early $(basename $<).def -j $(SIGNOFF_CORES)

@@ -108,14 +108,22 @@ set reset_delay 0
 if {$mode eq "shift"} {
     set reset_delay 5000
 }
-set_input_delay -clock $core_clock $reset_delay [get_ports core_rst_n]
-set_input_delay -clock $apb_clock $reset_delay [get_ports apb_presetn]
+set_input_delay -clock $core_clock -max $reset_delay [get_ports core_rst_n]
+set_input_delay -clock $core_clock -min 0 [get_ports core_rst_n]
+set_input_delay -clock $apb_clock -max $reset_delay [get_ports apb_presetn]
+set_input_delay -clock $apb_clock -min 0 [get_ports apb_presetn]
 foreach lane $lane_numbers {
-    set_input_delay -clock $rx_clock($lane) $reset_delay [get_ports rx_rst_n$lane]
+    set_input_delay -clock $rx_clock($lane) -max $reset_delay [get_ports rx_rst_n$lane]
+    set_input_delay -clock $rx_clock($lane) -min 0 [get_ports rx_rst_n$lane]
 }
 set reset_ports [get_ports {core_rst_n apb_presetn rx_rst_n*}]
+# Bound each raw reset to the first stages of its synchronizers, with no hold check
 set_max_delay 600 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# In shift mode both ends of every crossing below run on scan_clk, and
+# scan_en holds each scan flip-flop on its scan input, so the data paths that
+# these exceptions cover are never captured there.
 
 # APB crossing toggles and resets
 # The request and acknowledge toggles, both halves' resets and the interrupt

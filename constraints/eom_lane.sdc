@@ -93,6 +93,10 @@ set reset_ports [get_ports {core_rst_n rx_rst_n}]
 set_max_delay 600 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# In shift mode both ends of every crossing below run on scan_clk, and
+# scan_en holds each scan flip-flop on its scan input, so the data paths that
+# these exceptions cover are never captured there.
+
 # Gray pointers of the elastic buffer
 # Each bit is bounded to 600 ps from its register to the data pin of the
 # first synchronizer stage, and has no hold check, because the two clocks
