@@ -843,13 +843,13 @@ module eom_fitter
     .mac_result     (acc0[30:0])
   );
 
-  // Place the contours
+  // Place the contours; field 2*(4*eye+k)+upper takes contour k
+  // Keep every field offset constant: Yosys writes a variable offset as a
+  // part-select with a negative base, which Verilator reads as zero.
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 3; e++) begin
-      for (int k = 0; k < 4; k++) begin
-        if (state == S_FUSE_WAIT && fuse_done && eye == 2'(e)) begin
-          contour_fields[10*((e*4+k)*2 + (fuse_upper ? 1 : 0)) +: 10] <= fuse_contours[10*k +: 10];
-        end
+    for (int field = 0; field < 24; field++) begin
+      if (state == S_FUSE_WAIT && fuse_done && eye == 2'(field / 8) && fuse_upper == 1'(field % 2)) begin
+        contour_fields[10*field +: 10] <= fuse_contours[10*((field / 2) % 4) +: 10];
       end
     end
   end
