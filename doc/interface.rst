@@ -400,8 +400,10 @@ cycle long.
 
 The top gives a lane up for a phase's deskew if ``sts_rx_reset`` is high
 in any cycle from the command to the answer, or if ``TIMEOUT`` core cycles
-pass without an answer. It still arms the lane, whose window then ends at
-once with its flag. After a give-up by the time-out the top commands the
+pass without an answer. It still arms the lane. A lane whose rx side is
+still in reset at the arm ends its window at once with its flag, and one
+whose rx clock has stopped ends it with the no-slot flag after ``TIMEOUT``
+cycles. After a give-up by the time-out the top commands the
 phase once more to the lanes that answered, so they see ``phase<i>_load``
 twice, and the start tag counts from their second answers.
 

@@ -75,6 +75,7 @@ module eom_lane_phase_request
   // Report an answer only if no newer command waits
   assign phase_done = ~rst & returned & ~next_valid;
 
+  // Check that only a command in flight returns
   answer_in_flight: assert property (@(posedge clk) disable iff (rst !== 1'b0) returned |-> waiting);
 
 endmodule

@@ -29,3 +29,24 @@ with rx_clk6 stopped across a phase command, the deskew waited out the
 time-out while lane 0's tag ran past its start. The top now commands the
 answering lanes once more after a give-up by the time-out, and that run
 passes.
+
+Second run, after the fix
+-------------------------
+
+The fitter wrote each contour field at an offset that depended on the edge.
+Yosys writes such a write back as a part-select with a negative base, which
+Verilator reads as zero. With one loop over the 24 fields at constant
+offsets (commit 3d6aedd), the same check gave:
+
+.. code-block:: text
+
+   PASS  bench        21 of 21 items passed, 138 s
+   OPEN  mutants      1 of 2 items passed, 1073 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+The control draw passes. The six survivors of the first draw are in the
+window's arm check (``arm_distance`` bit 5 stuck), the ``ARM`` case of dwell
+control (``ctl_bank``), one decoded bin line of lane 0, the scanner's prefix
+(``selected_below``), the divider's reset, and a bank's scan-mode enable.
+Each needs a bench case that reaches it: an arm exactly 32 words ahead, two
+phases in a row with their banks checked, and a bin of every quadrant row.

@@ -17,3 +17,4 @@ eom_lane-place-7,eom_lane,placement,38.6,0.0,-6.4,,,6446.5,eom_lane-place-guides
 eom_lane-place-8,eom_lane,placement,34.9,0.0,-6.4,,,6252.4,eom_lane-place-guides.rst
 elara_eom-place-3,elara_eom,placement,-39.3,-151.9,-5.6,,,121518.6,elara_eom_placed.rst
 elara_eom-function-1,elara_eom,function checks,,,,,,,elara_eom-function.rst
+elara_eom-function-2,elara_eom,function checks,,,,,,,elara_eom-function.rst

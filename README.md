@@ -27,16 +27,16 @@ Open, with figures in `signoff/pending`:
 - Hold is not yet repaired (there is no clock tree), and the scan chains are
   swapped in but not stitched.
 - The bench's eight runs take 53 to 73 s together, over the 40 s aimed at.
-- The mutant check has judged no mutant: with no mutant on, one run fails
-  on the RTL as Yosys reads it, in the fitter's results
-  (`runs/elara_eom-function.rst`).
+- The bench catches 24 of 30 mutants of the first draw (80%, against 85%);
+  the control draw passes (`runs/elara_eom-function.rst`).
 - The top's core_clk slack at placement is -26.5 ps, on the register read
   multiplexer, within the placement goal but not yet met.
 - Clock trees, routing, GDS, views, IR drop and the whole sign-off run are
   the next stage of the flow. Every target that needs them below is open.
 
 The figures below come from the runs recorded in `runs/` at commit
-dc2cda9 (placement) and 16f7ac6 (early sign-off and the checks).
+dc2cda9 (placement), 16f7ac6 (early sign-off and the checks) and
+3d6aedd (function checks).
 
 ## Targets and results
 
