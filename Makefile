@@ -6,6 +6,8 @@ PYTHON ?= python3
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
+include flow/stages.mk
+include flow/measure.mk
 include flow/elara_eom/elara_eom.mk
 include formal/model.mk
 

@@ -1,5 +1,5 @@
 # elara_eom sign-off configuration
-include = ["signoff/elara_eom.limits.toml", "signoff/elara_eom.power.toml"]
+include = ["signoff/elara_eom.limits.toml", "signoff/elara_eom.power.toml", "signoff/elara_eom.coverage.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,1 @@
+# Own measurements of the finished levels

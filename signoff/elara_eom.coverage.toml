@@ -1,0 +1,1 @@
+# elara_eom coverage exclusions
