@@ -301,6 +301,16 @@ An APB read and the fit, the fusion or a read-modify-write on one memory
   before or after the owner's write, never a mix of the two, since every
   write is a whole row.
 
+A histogram read and the fit's clear of the same bank
+  The fit clears each row after it has read it, and the other bank is
+  accumulating, so a histogram read outside a hold returns rows of mixed
+  age, and the values are not defined. Set ``CTRL.HOLD`` before the dwell
+  ends. The finished bank then waits, with ``STATUS.HELD`` high, before the
+  fit, and every row of it (bank ``STATUS.FIT_BANK``) reads the whole
+  histogram of that phase for as long as ``HOLD`` stays set. The read
+  competes only with the accumulation in the other bank, which has its own
+  memory. Clear ``HOLD`` to let the fit start.
+
 An APB read of a result row while the fusion writes it
   The word-0 read takes the old row or the new one whole. Words 1 to 7 come
   from the holding register, so the eight words of one read are from one

@@ -520,3 +520,7 @@ The RTL checks these invariants in simulation:
   while a command is in flight.
 - No counter sets its guard bit.
 - ``spill_valid`` is never high in two cycles in a row.
+- A row whose flag rises while no other row is flagged or pending and no
+  flush starts is selected on the second edge after its flag. The edge
+  register then launches it on the third, which is the lane's share of the
+  8-cycle carry budget.

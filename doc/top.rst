@@ -286,7 +286,10 @@ Lanes 5 to 7 add their extra register stage ahead of the request register,
 so each edge is one later. A request waits one cycle in its register when
 the cycle after its capture holds the previous request's write. It can
 never wait longer, and the register is always free when the next spill
-arrives, because spills are at least two cycles apart.
+arrives, because spills are at least two cycles apart. An assertion
+checks in every bench run that a spill arriving at an idle unit is written
+on the fourth edge after it (E4 above), which with the lane's three cycles
+gives the 8-cycle carry budget of the interface.
 
 A read returns the row as written on earlier edges. The previous request's
 sum is therefore missing from the read only when its read came exactly one

@@ -145,4 +145,12 @@ module eom_lane_scanner
 
   one_in_two: assert property (@(posedge clk) disable iff (rst !== 1'b0) picked |=> !picked);
 
+  // Check the carry latency of a lone flag
+  // A row flagged alone, with nothing pending and no flush, is selected two
+  // edges after its counter set the flag. With the lane's boundary register
+  // and the top's read-modify-write, the carry is written within 8 cycles.
+  lone_flag: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ($past($onehot(row_flags) && pending == '0 && !flushing && !flush_start, 2) && $past(row_flags, 3) == '0
+     && !$past(flush_start)) |-> select == $past(row_flags, 2));
+
 endmodule

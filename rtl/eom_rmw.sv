@@ -163,6 +163,11 @@ module eom_rmw
   assign access_row = clearing ? clear_row : (write_valid ? write_row : request_row);
   assign write_data = sum;
 
+  // Check the write latency of a lone spill
+  lone_spill: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $past(spill_valid && !request_valid && !read_valid && !write_valid && !clearing, 3)
+    |-> write_valid && write_row == $past(spill_row, 3));
+
   // Spills never arrive in two cycles in a row, so the request register is always free.
   always_ff @(posedge clk) begin
     if (~rst) begin
