@@ -6,6 +6,7 @@ PYTHON ?= python3
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/stages.mk
 include flow/measure.mk
 include flow/elara_eom/elara_eom.mk
@@ -148,3 +149,83 @@ check-floorplan-bad: $(elara_eom_BUILD)/placed.odb
 	$(PYTHON) tests/cases/bad_top_def.py $(elara_eom_BUILD)/placed.def $(CHECKS)/elara_eom_bad.def
 	$(PYTHON) scripts/check_layout.py --block elara_eom --def $(CHECKS)/elara_eom_bad.def \
 		--lef $(elara_eom_LANE)/eom_lane.lef
+
+# Scan shift and reset simulations
+# They take the netlists and chain reports of the stage that stitches the
+# chains (SIM_STAGE) at both levels, and the top runs with the lane's netlist.
+.PHONY: check-scan check-scan-bad check-reset check-reset-bad
+SIM := $(BUILD)/checks/sim
+SIM_STAGE ?= clocked
+sim_folder = $(if $(filter elara_eom,$(1)),$(elara_eom_BUILD),$(BUILD)/$(1))
+sim_netlist = $(call sim_folder,$(1))/$(SIM_STAGE).v
+sim_chains = $(call sim_folder,$(1))/scan_chains.txt
+sim_cells := $(SIM)/models/cells.f
+sim_memories := tb/models/fakeram_256x128.v tb/models/fakeram7_256x256.v
+sim_clocks_eom_lane := core_clk rx_clk
+sim_clocks_elara_eom := core_clk apb_clk $(addprefix rx_clk,0 1 2 3 4 5 6 7)
+sim_bad_chain_eom_lane := 2
+sim_bad_chain_elara_eom := 41
+sim_bad_port_eom_lane := sts_busy
+sim_bad_port_elara_eom := apb_pslverr
+reset_bench_eom_lane := lane_reset_tb
+reset_bench_elara_eom := top_reset_tb
+sim_rtl_eom_lane = $(eom_lane_RTL)
+sim_rtl_elara_eom = $(call design_files,elara_eom) $(sim_memories)
+
+# Files of a level's netlist run: $(call sim_files,LEVEL,NETLIST)
+sim_files = -f $(sim_cells) $(if $(filter elara_eom,$(1)),$(sim_memories) $(call sim_netlist,eom_lane)) $(2)
+
+# Chain table of the shift testbench: $(call scan_table,LEVEL,NETLIST,DIR)
+scan_table = mkdir -p $(3) && $(PYTHON) scripts/scan_bench.py --netlist $(2) --top $(1) --report $(call sim_chains,$(1)) \
+	$(if $(filter elara_eom,$(1)),--partition-report eom_lane=$(call sim_chains,eom_lane)) \
+	--clocks $(sim_clocks_$(1)) --out $(3)/scan_chains.svh
+
+$(sim_cells): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --models $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $(@D)
+
+# Every chain of both levels, both levels even if one fails
+check-scan:
+	@status=0; for level in eom_lane elara_eom; do $(MAKE) --no-print-directory scan-$$level || status=1; done; exit $$status
+
+scan-%: $(sim_cells)
+	@$(call scan_table,$*,$(call sim_netlist,$*),$(SIM)/scan_$*)
+	@$(call simulate,scan_shift_tb,$(call sim_files,$*,$(call sim_netlist,$*)) tests/scan/scan_shift_tb.sv,$(SIM)/scan_$*,$(SIM)/scan_$*/sim.log,$(netlist_sim_options))
+
+# Netlist copies with two links of a chain swapped, or one cut, which must fail
+check-scan-bad:
+	@status=0; for case in eom_lane-swap eom_lane-cut elara_eom-swap elara_eom-cut; do \
+		$(MAKE) --no-print-directory scan-bad-$$case || status=1; done; exit $$status
+
+# The stem is the level and the mode, such as eom_lane-swap.
+bad_level = $(word 1,$(subst -, ,$(1)))
+bad_mode = $(word 2,$(subst -, ,$(1)))
+scan-bad-%: $(sim_cells)
+	@mkdir -p $(SIM)/scan_bad_$*
+	@$(PYTHON) tests/cases/break_chain.py --report $(call sim_chains,$(call bad_level,$*)) \
+		--chain $(sim_bad_chain_$(call bad_level,$*)) --mode $(call bad_mode,$*) \
+		$(call sim_netlist,$(call bad_level,$*)) $(SIM)/scan_bad_$*/netlist.v
+	@$(call scan_table,$(call bad_level,$*),$(SIM)/scan_bad_$*/netlist.v,$(SIM)/scan_bad_$*)
+	@$(call simulate_bad,scan_shift_tb,$(call sim_files,$(call bad_level,$*),$(SIM)/scan_bad_$*/netlist.v) \
+		tests/scan/scan_shift_tb.sv,$(SIM)/scan_bad_$*,$(SIM)/scan_bad_$*/sim.log,$(netlist_sim_options))
+
+# Control outputs after reset, netlist and RTL of both levels
+check-reset:
+	@status=0; for level in eom_lane elara_eom; do \
+		$(MAKE) --no-print-directory reset-$$level reset-rtl-$$level || status=1; done; exit $$status
+
+reset-rtl-%: $(sim_cells)
+	@mkdir -p $(SIM)/reset_rtl_$*
+	@$(call simulate,$(reset_bench_$*),-f $(sim_cells) $(sim_rtl_$*) tests/reset/$(reset_bench_$*).sv,tests/reset,$(SIM)/reset_rtl_$*/sim.log)
+
+reset-%: $(sim_cells)
+	@mkdir -p $(SIM)/reset_$*
+	@$(call simulate,$(reset_bench_$*),$(call sim_files,$*,$(call sim_netlist,$*)) tests/reset/$(reset_bench_$*).sv,tests/reset,$(SIM)/reset_$*/sim.log,$(netlist_sim_options))
+
+# Netlist copies with the register behind a control output left without reset, which must fail
+check-reset-bad:
+	@status=0; for level in eom_lane elara_eom; do $(MAKE) --no-print-directory reset-bad-$$level || status=1; done; exit $$status
+
+reset-bad-%: $(sim_cells)
+	@mkdir -p $(SIM)/reset_bad_$*
+	@$(PYTHON) tests/cases/drop_reset.py --port $(sim_bad_port_$*) $(call sim_netlist,$*) $(SIM)/reset_bad_$*/netlist.v
+	@$(call simulate_bad,$(reset_bench_$*),$(call sim_files,$*,$(SIM)/reset_bad_$*/netlist.v) tests/reset/$(reset_bench_$*).sv,tests/reset,$(SIM)/reset_bad_$*/sim.log,$(netlist_sim_options))

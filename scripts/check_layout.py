@@ -50,7 +50,8 @@ TARGETS = {
 FILL_PREFIXES = ("FILLER", "DECAP")
 FLOP_PATTERN = re.compile(r"^(DFF|SDF)")
 SCAN_PATTERN = re.compile(r"^SDF[HL]x")
-BUFFER_PATTERN = re.compile(r"^BUFx")
+LOCKUP_PATTERN = re.compile(r"^DLLx\d+_ASAP7")
+BUFFER_PATTERN = re.compile(r"^(BUFx|HB[0-9])")
 ROTATED = ("E", "W", "FE", "FW")
 
 
@@ -521,26 +522,40 @@ def main():
     lane_master = targets.get("lane_chains", {}).get("master")
     chains = []
     through_lanes = []
+    # Find the next chain element behind a net, through buffers and lockup
+    # latches, since a flop's QN also feeds its functional loads and their buffers
+    def chain_steps(start):
+        found, frontier, visited = [], [start], set()
+        while frontier:
+            net = frontier.pop()
+            if net in visited:
+                continue
+            visited.add(net)
+            found += [("PORT", name) for name in port_of_net.get(net, []) if name.startswith("scan_out")]
+            for inst, pin in readers.get(net, []):
+                master = components.get(inst, {}).get("master", "")
+                if pin == "SI" or (lane_master and master == lane_master and pin.startswith("scan_in")):
+                    found.append((inst, pin))
+                elif pin == "A" and BUFFER_PATTERN.match(master) and pin_net.get((inst, "Y")):
+                    frontier.append(pin_net[(inst, "Y")])
+                elif pin == "D" and LOCKUP_PATTERN.match(master) and pin_net.get((inst, "Q")):
+                    frontier.append(pin_net[(inst, "Q")])
+        return found
+
     for port in sorted(name for name in signal_pins if name.startswith("scan_in")):
         net, length, seen, lane = pin_net.get(("PIN", port)), 0, set(), None
         while net and net not in seen:
             seen.add(net)
-            ends = [name for name in port_of_net.get(net, []) if name.startswith("scan_out")]
-            if ends:
-                (through_lanes if lane else chains).append((port, ends[0], length))
-                break
-            steps = [(inst, pin) for inst, pin in readers.get(net, [])
-                     if pin == "SI"
-                     or (pin == "A" and BUFFER_PATTERN.match(components.get(inst, {}).get("master", "")))
-                     or (lane_master and components.get(inst, {}).get("master") == lane_master and pin.startswith("scan_in"))]
+            steps = chain_steps(net)
             if len(steps) != 1:
                 break
             inst, pin = steps[0]
+            if inst == "PORT":
+                (through_lanes if lane else chains).append((port, pin, length))
+                break
             if pin == "SI":
                 length += 1
                 net = pin_net.get((inst, "QN"))
-            elif pin == "A":
-                net = pin_net.get((inst, "Y"))
             else:
                 lane = inst
                 net = pin_net.get((inst, pin.replace("scan_in", "scan_out")))
