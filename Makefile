@@ -71,7 +71,7 @@ doc/images/%_placed.png: $(BUILD)/%/placed.def scripts/render_layout.py
 SIGNOFF_CORES ?= 8
 # The lane is tested where it stands, by the top's bench, and the top's
 # mutant draw covers the lane's modules too, so the lane's run leaves it out.
-FUNCTION_CHECKS_elara_eom ?= lock,design,bench,mutants
+FUNCTION_CHECKS_elara_eom ?= lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_eom_lane ?= lock,design,bench
 
 ci:
@@ -212,6 +212,11 @@ scan-bad-%: $(sim_cells)
 check-reset:
 	@status=0; for level in eom_lane elara_eom; do \
 		$(MAKE) --no-print-directory reset-$$level reset-rtl-$$level || status=1; done; exit $$status
+
+# The RTL of both levels alone, which needs no layout
+.PHONY: check-reset-rtl
+check-reset-rtl:
+	@status=0; for level in eom_lane elara_eom; do $(MAKE) --no-print-directory reset-rtl-$$level || status=1; done; exit $$status
 
 reset-rtl-%: $(sim_cells)
 	@mkdir -p $(SIM)/reset_rtl_$*

@@ -3,55 +3,81 @@
 
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
-# steps in order, each a make target; a bad-input target must fail
-STEPS = [
-    ("function checks, lane", "check-function-eom_lane"),
-    ("function checks, top", "check-function-elara_eom"),
-    ("flow to placement, lane", "place-eom_lane"),
-    ("flow to placement, top", "place-elara_eom"),
-    ("early sign-off, lane", "check-early-eom_lane"),
-    ("early sign-off, top", "check-early-elara_eom"),
-    ("floorplan and scan targets", "check-floorplan"),
-    ("flow reports against the pending list", "check-flow"),
-    ("equivalence of the last netlists", "check-equiv"),
-    ("layout check on a bad top", "check-floorplan-bad"),
-    ("flow check on bad reports", "check-flow-bad"),
-    ("equivalence on a netlist with a swapped gate", "check-equiv-bad"),
-]
+# Two tracks run side by side, each a list of make targets in order; a
+# bad-input target must fail. The function checks read only the sources, so
+# they share nothing with the layout track.
+TRACKS = {
+    "function": [
+        ("function checks, lane", "check-function-eom_lane"),
+        ("function checks and coverage, top", "check-function-elara_eom"),
+        ("four-state reset simulation of the RTL", "check-reset-rtl"),
+    ],
+    "layout": [
+        ("flow to placement, lane", "place-eom_lane"),
+        ("flow to placement, top", "place-elara_eom"),
+        ("early sign-off, lane", "check-early-eom_lane"),
+        ("early sign-off, top", "check-early-elara_eom"),
+        ("floorplan and scan targets", "check-floorplan"),
+        ("flow reports against the pending list", "check-flow"),
+        ("equivalence of the last netlists", "check-equiv"),
+        ("layout check on a bad top", "check-floorplan-bad"),
+        ("flow check on bad reports", "check-flow-bad"),
+        ("equivalence on a netlist with a swapped gate", "check-equiv-bad"),
+    ],
+}
+
+lock = threading.Lock()
+passed = []
+failed = []
 
 
-def main():
-    log_dir = Path("build/ci")
-    log_dir.mkdir(parents=True, exist_ok=True)
-    only = set(sys.argv[1:])
-    passed = []
-    failed = []
-    for title, target in STEPS:
+def say(message):
+    with lock:
+        print(message, flush=True)
+
+
+def run_track(name, steps, only, log_dir):
+    for title, target in steps:
         if only and target not in only:
             continue
         log = log_dir / f"{target}.log"
-        print(f"ci: {title} (make {target})", flush=True)
+        say(f"ci: [{name}] {title} (make {target})")
         start = time.time()
         with open(log, "w") as out:
             result = subprocess.run(["make", target], stdout=out, stderr=subprocess.STDOUT)
         minutes = (time.time() - start) / 60
         expected = 1 if target.endswith("-bad") else 0
         if (result.returncode != 0) == bool(expected):
-            passed.append(target)
+            with lock:
+                passed.append(target)
             verdict = "failed as it must" if expected else "passed"
-            print(f"ci:   {verdict} in {minutes:.1f} min", flush=True)
+            say(f"ci: [{name}]   {target} {verdict} in {minutes:.1f} min")
         else:
-            failed.append(target)
+            with lock:
+                failed.append(target)
             wrong = "PASSED a bad input" if expected else f"FAILED, exit {result.returncode}"
-            print(f"ci:   {wrong} in {minutes:.1f} min; last lines of {log}:", flush=True)
             tail = log.read_text(errors="replace").splitlines()[-25:]
-            for line in tail:
-                print(f"ci:   | {line}", flush=True)
+            say("\n".join([f"ci: [{name}]   {target} {wrong} in {minutes:.1f} min; last lines of {log}:"]
+                          + [f"ci:   | {line}" for line in tail]))
+
+
+def main():
+    log_dir = Path("build/ci")
+    log_dir.mkdir(parents=True, exist_ok=True)
+    only = set(sys.argv[1:])
+    start = time.time()
+    threads = [threading.Thread(target=run_track, args=(name, steps, only, log_dir)) for name, steps in TRACKS.items()]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
     for target in failed:
         print(f"ci: failed: {target}")
+    print(f"ci: {(time.time() - start) / 60:.1f} min in all")
     print(f"{len(passed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 
