@@ -52,6 +52,7 @@ FLOP_PATTERN = re.compile(r"^(DFF|SDF)")
 SCAN_PATTERN = re.compile(r"^SDF[HL]x")
 LOCKUP_PATTERN = re.compile(r"^DLLx\d+_ASAP7")
 BUFFER_PATTERN = re.compile(r"^(BUFx|HB[0-9])")
+INVERTER_PATTERN = re.compile(r"^INVx")
 ROTATED = ("E", "W", "FE", "FW")
 
 
@@ -519,6 +520,35 @@ def main():
     checks.report("scan_inputs", bool(scan_flops) and not floating,
                   f"{len(scan_flops) - len(floating)} of {len(scan_flops)} scan flip-flops have SI and SE connected"
                   + (f", not {floating[0]}" if floating else ""))
+
+    # Scan enable: every SE from the scan_en port through buffers and pairs
+    # of inverters alone, so that in shift mode no flip-flop captures its D
+    # pin. The shift mode's crossing exceptions rest on this.
+    driver = {}
+    for net, members in layout["nets"].items():
+        for inst, pin in members:
+            if inst == "PIN" and pin == "scan_en":
+                driver[net] = "PORT"
+            elif inst != "PIN" and pin in ("Y", "Q", "QN", "CON", "GCLK", "H", "L"):
+                driver[net] = inst
+    def from_scan_enable(net):
+        inverted = False
+        for _ in range(64):
+            source = driver.get(net)
+            if source == "PORT":
+                return not inverted
+            master = components.get(source, {}).get("master", "") if source else ""
+            if INVERTER_PATTERN.match(master):
+                inverted = not inverted
+            elif not BUFFER_PATTERN.match(master):
+                return False
+            net = pin_net.get((source, "A"))
+        return False
+    stray = [name for name in scan_flops if (name, "SE") in pin_net and not from_scan_enable(pin_net[(name, "SE")])]
+    checks.report("scan_enable", bool(scan_flops) and not stray and not floating,
+                  f"{len(scan_flops) - len(stray)} of {len(scan_flops)} scan flip-flops take SE from scan_en through buffers and inverter pairs only"
+                  + (f", not {stray[0]}" if stray else ""))
+
     lane_master = targets.get("lane_chains", {}).get("master")
     chains = []
     through_lanes = []

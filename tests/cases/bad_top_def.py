@@ -86,8 +86,20 @@ def main():
             lines[index] = f"{head}{table_x - micron(0.5)} {table_y + micron(10)} ) {orientation}{tail}\n"
             faults.append(f"{name} moved into the result table's keep-out")
 
-    if len(faults) != 7:
-        print(f"bad_top_def: FAIL {len(faults)} of 7 faults placed: {'; '.join(faults)}", flush=True)
+    # Take one scan flip-flop's SE from a data net in place of scan_en
+    start = next(index for index, line in enumerate(lines) if line.startswith("NETS "))
+    enable_line = next(index for index in range(start, len(lines))
+                       if re.search(r"\( \S+\$_DFF_P_ SE \)", lines[index]) and not lines[index].rstrip().endswith(";"))
+    enable_pin = re.search(r"\( \S+\$_DFF_P_ SE \)", lines[enable_line]).group(0)
+    data_line = next(index for index in range(start, len(lines))
+                     if lines[index].lstrip().startswith("- ") and " D )" in lines[index] and " SE )" not in lines[index]
+                     and not lines[index].rstrip().endswith(";"))
+    lines[enable_line] = lines[enable_line].replace(" " + enable_pin, "", 1)
+    lines[data_line] = lines[data_line].rstrip("\n") + " " + enable_pin + "\n"
+    faults.append(f"{enable_pin} moved to net {lines[data_line].split()[1]}")
+
+    if len(faults) != 8:
+        print(f"bad_top_def: FAIL {len(faults)} of 8 faults placed: {'; '.join(faults)}", flush=True)
         return 1
     with open(arguments.bad_def, "w") as handle:
         handle.writelines(lines)
