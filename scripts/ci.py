@@ -27,6 +27,7 @@ TRACKS = {
         ("layout check on a bad top", "check-floorplan-bad"),
         ("flow check on bad reports", "check-flow-bad"),
         ("equivalence on a netlist with a swapped gate", "check-equiv-bad"),
+        ("own measurements on planted faults", "measure-bad"),
     ],
 }
 
