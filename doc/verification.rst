@@ -31,7 +31,8 @@ Testbench
    * - ``tb/eom_tb_bench.sv``
      - The sweep follower, the checks and the runs.
    * - ``model/eom_model.py``
-     - The Python reference model of the histogramming.
+     - The Python reference model of the histogramming and of the word
+       tables.
    * - ``model/gen_cases.py``
      - Writes the bench's data files in ``tests/cases`` from the models.
 
@@ -54,7 +55,9 @@ Each lane's monitor word is a pure function of the run seed, the lane and
 the slot number, the count of words that the lane has driven since time 0.
 The tag of a slot is the lane's first tag plus its slot number. Skew between
 lanes is a difference of first tags, and the ppm offset a difference of
-clock periods, so neither changes any word.
+clock periods, so neither changes any word. A run may also move a lane's
+tags, or hold them at one value, while the lane has no window, which changes
+no word either.
 
 The bench sees each phase command at the ports. A lane's applied tag is the
 tag that its monitor drove on the edge that launched ``phase<i>_load``. The
@@ -71,15 +74,26 @@ Three word profiles are used:
   codes, the sum of four random bytes,
 * collide: four equal samples and decisions in a word, so that all four hits
   fall in one bin,
-* table: words read from ``tests/cases/stress_words.hex`` (run-length coded)
-  from a chosen slot of each lane on, and eye words elsewhere.
+* table: words read from a run-length coded table of the model from a
+  chosen slot of each lane on, and eye words elsewhere.
 
-``python3 model/gen_cases.py`` writes ``stress_words.hex``,
-``hist_vectors.hex`` (six windows and their exact histograms, one of them
-across slot 2^32 and two over the stress table) and ``fit_tables.hex`` (the
-four tables of the fitter model). ``--check`` compares the files with what
-the models give now and exits 1 if they differ. Run it again after a change
-of ``N_BINS``.
+There are two tables. ``bin_words.hex`` hits every bin of every pattern at
+every symbol position, in 512 words at ``N_BINS`` = 32. The prior and the
+decisions of word w come from the low 8 bits of w, so that each symbol's
+pattern is 4 of those bits, and its bin comes from the other 4 bits and from
+w / 256. ``stress_words.hex`` fills field 0 of one row of every pattern to
+2,047, each row at a different place in its pattern's rows, and every field
+of rows 42 and 44 (pattern 5). It then flags rows 42 and 44 field by field
+on successive words, so that each spills back to back, flags the other rows
+in a shuffled order, two or three on one edge, and ends with the hot row
+127, which it flags last and then sends 4,096 more hits in four-hit words.
+The table is 13,838 words long.
+
+``python3 model/gen_cases.py`` writes both tables, ``hist_vectors.hex`` (six
+windows and their exact histograms, one of them across slot 2^32 and two
+over the stress table) and ``fit_tables.hex`` (the four tables of the
+fitter model). ``--check`` compares the files with what the models give now
+and exits 1 if they differ. Run it again after a change of ``N_BINS``.
 
 At time 0 every run compares the scoreboard with ``hist_vectors.hex``, the
 port's tables with ``fit_tables.hex``, and the port's result rows with the
@@ -94,20 +108,26 @@ A run powers up with every reset asserted and the memories unknown,
 releases the resets, waits for ``STATUS.CLEARING`` to fall, and checks that
 no control output is unknown.
 
-Each sweep is followed phase by phase. With ``CTRL.HOLD`` set, every lane's
-held bank is read through the histogram window and compared bin by bin.
-After ``STATUS.DONE`` the bench compares ``STATUS.FAULT``, ``ROW_VALID``,
-every result row (contours, ``GOOD``, flags and ``FIT_FAIL``) and
+Each sweep is followed phase by phase. The lane set of each phase is written
+to ``LANE_ENABLE`` while the phase before it runs. With ``CTRL.HOLD`` set,
+every chosen lane's held bank is read through the histogram window and
+compared bin by bin, row by row across the lanes, so that every lane is read
+while the next phase accumulates in the other bank. Each held phase must
+lie in the other bank from the phase held before it. After
+``STATUS.DONE`` the bench compares ``STATUS.FAULT``, ``ROW_VALID``, every
+result row (contours, ``GOOD``, flags and ``FIT_FAIL``) and
 ``LANE_FLAGS<i>``, then clears them. Every sweep ends with one phase of no
 lane, because the lanes that leave at its command stop their clocks, and the
 readback and the last fit then simulate several times faster.
 
-The APB requester checks that ``apb_pready`` and ``apb_pslverr`` are never
-unknown out of reset and that no register read returns unknown data. Each
-monitor checks that ``phase<i>_load`` is never high in two cycles in a row
-and that ``phase<i>_code`` changes only with it or in a reset. The design's
-own assertions (Gray pointer steps, guard bits, the bank a read-modify-write
-addresses, one spill in two cycles) are enabled once the resets have acted.
+The APB requester changes its inputs a fifth of a period after each APB
+edge. It checks that ``apb_pready`` and ``apb_pslverr`` are never unknown
+out of reset and that no register read returns unknown data. Each monitor
+checks that ``phase<i>_load`` is never high in two cycles in a row and that
+``phase<i>_code`` changes only with it or in a reset. The design's own
+assertions (Gray pointer steps, guard bits, the bank a read-modify-write
+addresses, one spill in two cycles, the carry latencies) are enabled once
+the resets have acted.
 
 Runs
 ----
@@ -115,8 +135,9 @@ Runs
 The clock periods are exact in the ``accept`` run with ``+workload``: core
 0.709 ns, APB 5 ns through the window, scan 10 ns, and the lanes at 830.08
 MHz from -100 to +100 ppm (1.204583 to 1.204824 ns). Other runs read back at
-an APB period of 0.6 ns to save time, since the crossing is a full handshake
-at any ratio.
+an APB period of 0.3 ns to save time, since the crossing is a full handshake
+at any ratio. The ``crossing`` run and the APB parts of ``resets`` and
+``apb`` keep 5 ns where the timing of a transfer matters.
 
 .. list-table::
    :header-rows: 1
@@ -124,23 +145,22 @@ at any ratio.
 
    * - Plusargs
      - What it checks
-     - Findings covered
+     - Covers
    * - ``+test=accept +workload +seed=1``
      - Acceptance and sustained workload. Lanes at -100 to +100 ppm in
        equal steps and first tags up to 8 words apart, a window of 1,024
-       slots across tag 0xFFFF, every word valid. Every bin of every lane's
-       held bank equals the model, no lane flag is set, and the design
-       counts four hits a word. Prints ``FIGURE hits_per_word``, and the
-       window's start and end times for the power window.
-     - R4 (no overflow at +100 ppm)
+       slots across tag 0xFFFF, every word valid, the last 512 from the bin
+       table. Every bin of every lane's held bank equals the model, no lane
+       flag is set, and the design counts four hits a word. Prints
+       ``FIGURE hits_per_word``, and the window's start and end times for
+       the power window.
+     - R4, every counter of every lane
    * - ``+test=collide +seed=3``
-     - Lane 5, with the extra register stage. The stress table fills field
-       0 of every row of patterns 5 and 10 to 2,047, and every field of two
-       rows of pattern 5, all with four hits to one bin a word. It then
-       flags the two rows field by field on successive words, so that each
-       spills back to back, flags the other rows in row order, which the
-       scanner follows, and sends 4,096 hits to the row served last (three
-       carries on one bin). Then a window of same-bin collisions in the same
+     - Lane 5, with the extra register stage, over the stress table: rows
+       spilled back to back, 16 rows from row 1 to row 126 flagged on few
+       edges in shuffled order, so that the scanner serves rows pending on
+       both sides of its last grant, and three carries on one bin of the
+       row served last. Then a window of same-bin collisions in the same
        bank after the fitter's clear. Both banks compared bin by bin.
      - R1, R5
    * - ``+test=resets +seed=4``
@@ -148,44 +168,60 @@ at any ratio.
        other bank, which must read zero. The core reset alone in mid-dwell,
        with refused accesses during it, a write in the first APB cycle after
        it (applied once or not at all), and every register back at its
-       reset value. The core reset and the APB reset at their minimum
-       lengths in cycles 0, 2 and 4 (core) and 0, 2, 4 and 6 (APB) of a
-       write: the write ends, is applied once or not at all, and later
-       writes are applied exactly once. Sweeps go on through the APB
-       resets. All resets together from a random point of a sweep. Each
-       case is followed by a sweep against the model.
+       reset value. The APB reset at its minimum length in cycles 0, 2, 4
+       and 6 of a write, with a sweep going on: the write ends, is applied
+       once or not at all, and later writes are applied exactly once. All
+       resets together from a random point of a sweep. A core reset 900 ns
+       into a fit, while ``STATUS`` shows the sweep busy and nothing held.
+       Each case is followed by a sweep against the model.
      - R2, R7
    * - ``+test=rx_resets +seed=5``
      - One lane's rx reset at its minimum length with traffic going, at 16
        successive positions of its buffer's write pointer, each eight
-       followed by a sweep against the model; then at eight steps of one
-       rx cycle across a phase command and the return of its tag, each
-       trial ended by a core reset, and a clean sweep after the last.
-     - R7
+       followed by a sweep against the model. Then nine one-phase sweeps of
+       that lane and the lane four above it, each run to ``DONE`` with no
+       core reset. The first measures the time from the ``START`` write to
+       the lane's ``phase_load``, and each other places an rx reset at one
+       rx cycle more, from 5 cycles before that ``phase_load`` to 2 after.
+       The other lane must match the model. The reset lane must end with
+       the rx reset flag, or with no flag and the model's counts if it
+       applied the phase, and a lane that never applied the phase must have
+       a flag.
+     - R7, review case 1 (b)
    * - ``+test=enables +seed=6``
      - A sweep with no lane enabled (no command, no row). Every lane idle
        through a core reset and all rx resets, then lane 0 alone against
        the model while no other lane takes a command. Lane 2's enable
        cleared 10 slots before and 2 slots before the end of its window:
        the window's bank against the model, the next phase with or without
-       the lane, and no row for a phase that the lane left.
-     - R6
+       the lane, and no row for a phase that the lane left. Lane 3's rx
+       reset at its minimum length while its clocks are stopped, after 4 and
+       after 5 phase commands, each followed by a phase of lane 3 whose held
+       bank must equal the model.
+     - R6, review case 2
    * - ``+test=errors +seed=7``
      - Missed start (``SETTLE_WORDS`` of 1), a tag slip of 3 on lane 4
-       (flag and exact row), an overflow on lane 3, rx_clk6 stopped in
-       mid-dwell and across the next phase command (lane 0 then takes the
-       phase twice, and its window counts from the second answer),
-       rx_rst_n6 held low in mid-dwell and across the next command
-       (``LANE_FLAGS6`` bit 8 follows it), and ``CTRL.ABORT`` in mid-dwell.
-       The other lanes' rows must equal the model.
-     - R8
+       (flag and exact row), an overflow on lane 3. rx_clk3 stopped in
+       mid-dwell of lanes 0, 3 and 6 with ``TIMEOUT`` at 200: lane 3 stays
+       enabled, so the next phase gives it up by the time-out and commands
+       lanes 0 and 6 twice. Once rx_clk3 runs and the lane is enabled
+       between sweeps, it must apply only its newest command. rx_rst_n6
+       held low in mid-dwell and across the next command (``LANE_FLAGS6``
+       bit 8 follows it). rx_clk2 stopped across a command with ``TIMEOUT``
+       at 0, ``ABORT`` in the deskew and ``START`` again: once rx_clk2
+       runs, the lane applies the old command and then the newest, and the
+       start tag counts from the newest answer. ``CTRL.ABORT`` in mid-dwell
+       with ``DWELL_WORDS`` above 2^28. The other lanes' rows must equal
+       the model.
+     - R8, review case 1 (a)
    * - ``+test=fit +seed=8``
      - Lane 0 and then lane 7 end their windows last (-100 ppm against +100
        ppm, 8 words behind), with the four hits of their last word in row
        0, the first row flushed. Both banks against the model and every
        result row against the reference, the second sweep at random BER
        targets. Then three phases of 200 slots on one lane, each shorter
-       than a fit.
+       than a fit, and a window of ``DWELL_WORDS`` 0, which counts one
+       slot.
      - R3
    * - ``+test=apb +seed=9``
      - Every register's reset value, its read-write bits and the ignored
@@ -199,27 +235,102 @@ at any ratio.
        eight words come from one sweep, and the reads are timed so that the
        writes fall in each gap between words.
      - R9, R14
+   * - ``+test=banks +seed=10``
+     - Two phases in a row of lanes 1 and 6 with ``HOLD``, 2,048 slots
+       each, every word valid. Each held bank is read whole, bank
+       ``STATUS.FIT_BANK``, while the next phase accumulates in the other
+       bank and flushes, and must equal the model. The two phases must lie
+       in different banks. Then ``HOLD`` is cleared and every result row
+       compared.
+     - review case 4, both banks of lane 6
+   * - ``+test=arm +seed=11``
+     - Three phases of all eight lanes with every lane's tag held through
+       the command and moved, on the word after its ``phase_load``, to the
+       start tag less a chosen distance. The distances are 0, 1, 2, 3, 31,
+       32, 33, 63, 64, 2^15 + 1 and 2^16 - 1, with lane 2 at 1, 0 and 2 in
+       turn. A lane at 0 or 1, or at 2^15 + 1 and above, must set the
+       missed-start flag alone, and any other must count from the slot that
+       carries the start tag with no flag, which a start on a held tag or a
+       late start would break. ``LANE_FLAGS`` is compared, and one lane's
+       held bank in two of the phases. A core reset then cuts the fit short.
+     - the arm check of the lane window
+   * - ``+test=crossing +seed=12``
+     - A core reset at its minimum length at 36 offsets 1.15 ns apart (1.6
+       core cycles, so that the offsets fall at every part of a core cycle)
+       from 6 ns before the setup phase of a read of ``SETTLE_WORDS`` to
+       past its completion, and at 29 offsets 2.45 ns apart across a write
+       of it followed at once by a read. Each offset comes after an even
+       and after an odd number of transfers since the previous core reset.
+       Every transfer must complete. A read that completes without
+       ``apb_pslverr`` must return the value last written, never the reset
+       value 64, and a refused read must return zero.
+     - R7, review case 3
+
+Review cases
+------------
+
+Four cases were added to the plan after it was reviewed. Each is a directed
+case of one of the runs above, and each passes on the RTL as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Case
+     - Run
+     - Outcome
+   * - 1 (a), a lane whose rx clock stops stays in the sweep
+     - ``errors``
+     - Pass. Lane 3 ends both phases with the no-slot flag (``phase 2 lane
+       3: flags 0x08``, ``phase 3 lane 3: flags 0x08``), the second phase
+       gives it up (``given up 0x08``) and commands lanes 0 and 6 twice,
+       and their rows equal the model. The sweep reaches ``DONE``.
+   * - 1 (b), an rx reset between a command and its answer, no core reset
+     - ``rx_resets``
+     - Pass. All nine sweeps reach ``DONE``, lane 3 matches the model, and
+       lane 7 ends every trial with the rx reset flag (``flags 0x10``). At
+       5 and 4 rx cycles before the expected ``phase_load`` the lane never
+       applied the phase. Otherwise the reset fell 4.4, 3.5, 1.0 and 0.1 ns
+       before it and 1.1 and 2.1 ns after it.
+   * - 2, an rx reset of a disabled lane
+     - ``enables``
+     - Pass. After 4 and after 5 phase commands, lane 3's next held bank
+       equals the model (``128 rows ... 0 mismatches``).
+   * - 3, a core reset during an APB transfer
+     - ``crossing``
+     - Pass. Reads alone: 52 completed OKAY with the value written and 20
+       with ``apb_pslverr`` and zero data. Writes followed by a read: 48
+       OKAY and 10 with ``apb_pslverr``, and every read that completed OKAY
+       after them returned the value of the last write that completed
+       OKAY. No transfer hung.
+   * - 4, held histograms while the other bank accumulates
+     - ``banks``
+     - Pass. Phase 3 in bank 0 and phase 4 in bank 1, every row of lanes 1
+       and 6 equal to the model, then both phases' result rows.
+
+These rules were assumed where the specification leaves the behaviour open:
+
+* In case 1 (b) a lane that never applied the phase must end with a flag,
+  since its counts belong to another phase. A lane that applied it may end
+  clean, with the model's counts. The design flagged every trial.
+* In case 3 a read that completes OKAY must return the value last written,
+  and a refused read must return zero. A write that completes OKAY before
+  the reset begins can only be seen by the read that follows it, because
+  the reset returns the register to 64.
+* A phase of no lane inside a sweep passes at once, even while the phase
+  before it is held. The design does so, so a bench can't give a later phase
+  a different lane set after such a phase.
 
 Results
 -------
 
-All eight runs were run on the RTL as it stands, with the seeds of the table
-above, in the two-state simulator with the design's assertions enabled and in
-a four-state simulator. All pass in both. The four-state runs start from
-unknown memories and registers, and no control output was unknown after
-reset in any of them.
+All eleven runs were run on the RTL as it stands, with the seeds of the
+table above, in the two-state simulator through the sign-off bench check,
+and in the four-state simulator. All pass in both. The four-state runs start
+from unknown memories and registers, and no control output was unknown
+after reset in any of them.
 
-Two earlier results led to changes. The ``errors`` run found that, with
-rx_clk6 stopped across a phase command, lane 0 missed its start: the deskew
-waited ``TIMEOUT`` core cycles (200, about 118 words) before it gave lane 6
-up, and by then the start tag, 64 words beyond lane 0's applied tag, had
-passed. The design now commands the phase a second time to the lanes that
-answered, and the interface says so. The same run tripped the design's
-pointer-step assertion in its overflow case, whose rx clock is faster than
-the core clock, so the bench rests the design's assertions while it breaks
-the ratio.
-
-.. list-table:: Time of each run, two-state, assertions enabled
+.. list-table:: Time of each run, two-state, on a shared machine
    :header-rows: 1
    :widths: 30 18 18 34
 
@@ -228,60 +339,147 @@ the ratio.
      - CPU
      - Result
    * - ``accept +workload``
-     - 38 us
-     - 6.4 to 10.0 s
+     - 28 us
+     - 6.0 to 7.7 s
      - pass, ``hits_per_word`` 4.0000
    * - ``collide``
-     - 41 us
-     - 8.5 to 10.0 s
+     - 39 us
+     - 9.3 to 11.4 s
      - pass
    * - ``resets``
      - 42 us
-     - 7.5 to 11.8 s
+     - 7.8 to 10.6 s
      - pass
    * - ``rx_resets``
-     - 30 us
-     - 5.6 to 6.9 s
+     - 66 us
+     - 12.4 to 13.9 s
      - pass
    * - ``enables``
-     - 35 us
-     - 5.1 to 6.2 s
+     - 45 us
+     - 8.8 to 9.1 s
      - pass
    * - ``errors``
      - 59 us
-     - 9.3 to 11.3 s
+     - 10.8 to 12.9 s
      - pass
    * - ``fit``
      - 41 us
-     - 6.0 to 8.9 s
+     - 8.0 to 9.8 s
      - pass
    * - ``apb``
-     - 30 us
-     - 4.7 to 7.6 s
-     - pass, the fusion writes fell in all 7 gaps
+     - 29 us
+     - 5.3 to 6.6 s
+     - pass, the fusion writes fell in 6 of the 7 gaps
+   * - ``banks``
+     - 32 us
+     - 7.0 to 8.2 s
+     - pass
+   * - ``arm``
+     - 10 us
+     - 3.1 to 3.4 s
+     - pass
+   * - ``crossing``
+     - 12 us
+     - 4.9 to 5.5 s
+     - pass
 
-The ranges are those of the last two measurements, on a shared machine. The
-eight runs take 53 to 73 s together, against the specification's 40 s, so
-the bench misses its time limit. The design simulates at about 2 us a
-second while its lanes' clocks run and about 10 us a second once they are
-gated, and the assertions cost a factor of about 1.7 on top. A lane that
-has not taken part in a sweep since the last core reset appears to keep its
-clocks running, which the runs can't avoid without an eight-lane fit.
+The eleven runs took 90 to 98 s together in the last measurements, on a
+machine shared with other work (load about 10). An earlier state of this
+bench took 78 s on a quiet machine, where the eight runs before it took
+53 s. Against the specification's 40 s the bench therefore misses its time
+limit by more than before. The fit costs about 2.7 us of simulated time for
+each lane and phase, and an enabled lane slows the simulation by about
+0.065 s per simulated microsecond, so every case that must reach ``DONE``
+with several lanes is expensive. The ``errors`` run lost 14 us to a lane
+whose stopped clock had left its tags 11,800 words behind the others. The
+bench now puts such a lane's tags level with the others before the next
+sweep.
+
+Mutants and coverage
+--------------------
+
+The sign-off mutant check (30 mutants over all modules, 20 in control
+logic) was run on this bench, without the abort in the deskew and the
+window of ``DWELL_WORDS`` 0, which came later and can only add catches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - Before
+     - After
+     - Bar
+   * - Mutants, all modules
+     - 24 of 30
+     - 27 of 30 (90%)
+     - 85%
+   * - Mutants, control logic
+     - 18 of 20
+     - 19 of 20 (95%)
+     - 70%
+   * - Line coverage
+     - 97.95%
+     - 99.11%
+     - 90%
+   * - Branch coverage
+     - 96.31%
+     - 98.19%
+     - 90%
+
+The ``arm`` run catches the mutant of lane 2's arm check, ``accept`` the
+inverted bin line of lane 0 and the lost counter take of lane 5, and
+``banks`` the dead second bank of lane 6. Three mutants survive:
+
+* The ARM case of dwell control inverted for ``ctl_bank`` changes the bank
+  sent with an arm only if the banks swap between the start-tag step and the
+  arm. Every phase's command waits for the swap of the phase before it, so
+  no input seen so far reaches it, and the ``banks`` run shows the banks
+  alternating.
+* The divider without its reset counts a division in flight to its end.
+  A division takes 28 core cycles and the core reset lasts at least 56, so
+  the stale end falls inside the reset. The ``resets`` run resets the core
+  in mid-fit and the next sweep matches the reference.
+* One bit of the prefix of lane 5's spill scanner stuck at 0. The
+  ``collide`` stress flags rows across the whole bank in shuffled order.
+  Rows packed in four patterns, two rows of each pattern, and three other
+  orders were tried on the mutant, and none failed. Only some sets of rows
+  pending at once reach that bit.
+
+The coverage figures count with the exclusions in
+``signoff/elara_eom.coverage.toml``: the default items of three state
+machines, the lane's own clamp of a zero dwell, which the top's clamp keeps
+from it, and the fitter's waits for a grant, which the top always gives in
+the cycle of the request. The uncovered rest is the scan clock mux, two
+branches of an abort outside the deskew, the 32-cycle wait for a lane that
+joins a sweep, the saturation of a wait counter, one branch of the fit
+line check, one of the fitter's own checks and one branch of the result
+holding register.
 
 Not covered
 -----------
 
-* The stress window flags the 16 rows of patterns 5 and 10, not all 128,
+* The stress window flags 16 rows, one of each pattern, and not all 128,
   to stay within time, so the peak reached is below the derived worst case.
   At one word per rx cycle the lanes can't reach that case anyway.
-* Resets are placed at every other APB cycle of a write, and the rx reset
-  steps are counted from the previous release, not observed at the pointer.
-  Which synchronizer stage a pulse meets can't be seen at the ports.
+* Resets are placed at every other APB cycle of a write for the APB reset.
+  The core reset steps across a transfer in parts of a core cycle, but
+  which synchronizer stage it meets can't be seen at the ports.
+* The rx resets around a phase command are timed from the ``START`` write,
+  so each lands within about one rx cycle of its plan. Two rx cycles before
+  the ``phase_load`` no trial fell.
+* The ``banks`` run holds two lanes, not eight, and only the first third of
+  its reads fall while the other bank accumulates and flushes, because the
+  lanes of a held sweep keep their clocks running and each microsecond of
+  reads then costs three times as much.
+* Case 1 (a) runs lanes 0, 3 and 6, not all eight, for the same reason.
 * A lane's enable is cleared at two points near the end of its window. A
   spill in flight when the lane's clocks stop can't be placed from the
-  ports.
+  ports. The wait for a lane that joins a running sweep was not reached,
+  since a lane's clocks already run when ``LANE_ENABLE`` is written ahead of
+  its command.
 * An overflow is reachable only by breaking the clock ratio: lane 3 runs at
   2 GHz for 100 ns.
 * The rx reset trials and the all-resets case are checked through result
   rows and one held bank, not through every bin of every trial.
-* Gate-level runs, coverage and mutants were not run.
+* Gate-level runs were not run.

@@ -284,6 +284,79 @@ def pack_ascending(rows, n_bins):
     return words
 
 
+def shuffled(items, seed):
+    """A copy of items in an order that depends only on seed."""
+    order = list(items)
+    state = seed & MASK32
+    for i in range(len(order) - 1, 0, -1):
+        state = mix32(state + i)
+        j = state % (i + 1)
+        order[i], order[j] = order[j], order[i]
+    return order
+
+
+def pack_scrambled(rows, n_bins, seed):
+    """Words that give one hit to field 0 of each row, in a shuffled order.
+
+    A row of pattern 4*a+b takes its hit from a symbol with decision b after
+    one with decision a, so rows that follow each other in the order share a
+    word where the decisions allow, and flag on the same edge. Where the
+    previous decision is not a, a symbol with decision a goes first, into the
+    top bin of its pattern, which stays far below its flag.
+    """
+    rows_per_pattern = n_bins // BINS_PER_ROW
+    order = shuffled(rows, seed)
+    words = []
+    position = 0
+    while position < len(order):
+        previous = order[position] // rows_per_pattern // 4
+        prior = previous
+        decision = 0
+        sample = 0
+        for k in range(4):
+            level = previous
+            bin_index = n_bins - 1
+            if position < len(order):
+                pattern = order[position] // rows_per_pattern
+                if pattern // 4 == previous:
+                    level = pattern % 4
+                    bin_index = (order[position] % rows_per_pattern) * BINS_PER_ROW
+                    position += 1
+                else:
+                    level = pattern // 4
+            decision |= level << (2 * k)
+            sample |= bin_sample(bin_index, n_bins) << (8 * k)
+            previous = level
+        words.append(Word(1, sample, decision, prior))
+    return words
+
+
+def bin_table(n_bins):
+    """Words that hit every bin of every pattern at every symbol position.
+
+    Word w takes its prior and decisions from c = w mod 256, so that each
+    symbol's pattern is four bits of c. The symbol's bin is formed from the
+    other four bits of c and from w // 256, and the sample varies within the
+    bin from word to word.
+    """
+    words = []
+    for w in range(256 * -(-n_bins // 16)):
+        c = w & 0xFF
+        group = w >> 8
+        decisions = [(c >> 2) & 3, (c >> 4) & 3, (c >> 6) & 3, c & 3]
+        rest = [c >> 4, ((c >> 6) << 2) | (c & 3), c & 0xF, (c >> 2) & 0xF]
+        sample = 0
+        for k in range(4):
+            bin_index = (rest[k] + 16 * group) % n_bins
+            low = -(-bin_index * 256 // n_bins)
+            high = -(-(bin_index + 1) * 256 // n_bins)
+            code = low + (group * 5 + k + w) % (high - low)
+            sample |= (code ^ 0x80) << (8 * k)
+        decision = sum(d << (2 * k) for k, d in enumerate(decisions))
+        words.append(Word(1, sample, decision, c & 3))
+    return run_length(words)
+
+
 def run_length(words):
     table = []
     for word in words:
@@ -294,7 +367,7 @@ def run_length(words):
     return [(count, word) for count, word in table]
 
 
-def stress_table(n_bins, rows=None, fill=2047, double_rows=(), hot_row=None, hammer_words=1024):
+def stress_table(n_bins, rows=None, fill=2047, double_rows=(), hot_row=None, hammer_words=1024, scramble=None):
     """Counter stress: fill every row to one below its flag, flag them all, then
     hammer one row.
 
@@ -303,8 +376,10 @@ def stress_table(n_bins, rows=None, fill=2047, double_rows=(), hot_row=None, ham
     double_rows. Those rows are then flagged field by field on successive
     words, so that one row spills back to back. Every other row then gets one
     hit in field 0, in row order, which the scanner follows upwards, so that
-    the last row is served last. The hammer then sends four hits a word
-    to field 0 of hot_row.
+    the last row is served last. With a scramble seed the other rows but the
+    hot row are flagged in a shuffled order instead, several on one edge, and
+    the hot row last. The hammer then sends four hits a word to field 0 of
+    hot_row.
     """
     rows_per_pattern = n_bins // BINS_PER_ROW
     if rows is None:
@@ -333,7 +408,12 @@ def stress_table(n_bins, rows=None, fill=2047, double_rows=(), hot_row=None, ham
             queues[pattern] = [first_bin * BINS_PER_ROW + field_index]
             words += pack_group(pattern // 4, pattern % 4, queues, n_bins)
 
-    words += pack_ascending([row for row in rows if row not in double_rows], n_bins)
+    others = [row for row in rows if row not in double_rows]
+    if scramble is None:
+        words += pack_ascending(others, n_bins)
+    else:
+        words += pack_scrambled([row for row in others if row != hot_row], n_bins, scramble)
+        words += pack_ascending([hot_row], n_bins)
 
     pattern, first_bin = divmod(hot_row, rows_per_pattern)
     queues[pattern] = [first_bin * BINS_PER_ROW] * (4 * hammer_words)

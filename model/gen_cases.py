@@ -24,19 +24,25 @@ HISTOGRAM_CASES = [
 TABLE_BASE = 500
 
 
-def stress_words(n_bins):
-    """Stress table over the rows of patterns 5 and 10.
+STRESS_SCRAMBLE = 0x5C7A
 
-    Both patterns repeat a decision, so one word gives four hits to one
-    pattern, and their 2 * N_BINS / 4 rows keep the window within the bench's
-    time. The back-to-back rows lie in pattern 5 and the hot row is the last
-    row of pattern 10.
+
+def stress_words(n_bins):
+    """Stress table over one row of every pattern.
+
+    The row lies at a different place in each pattern's run of N_BINS / 4
+    rows, so that the flagged rows spread over the whole bank, and the fill
+    stays within the bench's time. The fill gives four hits a word, to a
+    pattern 4*a+b and to its mirror 4*b+a. The back-to-back rows lie in
+    pattern 5 with every field filled, the other rows flag in a shuffled
+    order, two or three on one edge, and the hot row is the last row of
+    pattern 15.
     """
     rows_per_pattern = n_bins // model.BINS_PER_ROW
-    rows = list(range(5 * rows_per_pattern, 6 * rows_per_pattern)) + \
-        list(range(10 * rows_per_pattern, 11 * rows_per_pattern))
+    rows = [pattern * rows_per_pattern + (3 * pattern + 1) % rows_per_pattern for pattern in range(model.PATTERNS)]
     double_rows = (5 * rows_per_pattern + 2, 5 * rows_per_pattern + 4)
-    return model.stress_table(n_bins, rows=rows, double_rows=double_rows)
+    rows = sorted(set(rows) | set(double_rows) | {model.PATTERNS * rows_per_pattern - 1})
+    return model.stress_table(n_bins, rows=rows, double_rows=double_rows, scramble=STRESS_SCRAMBLE)
 
 
 def table_lines(table):
@@ -77,8 +83,11 @@ def main():
     print(f"N_BINS {n_bins}")
     table = stress_words(n_bins)
     print(f"stress table: {len(table)} entries, {model.table_length(table)} words")
+    bins = model.bin_table(n_bins)
+    print(f"bin table: {len(bins)} entries, {model.table_length(bins)} words")
     outputs = {
         "stress_words.hex": table_lines(table),
+        "bin_words.hex": table_lines(bins),
         "hist_vectors.hex": vector_lines(n_bins, table),
         "fit_tables.hex": fit_table_lines(),
     }

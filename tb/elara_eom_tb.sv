@@ -150,7 +150,10 @@ module elara_eom_tb;
 
   // APB requester
 
-  localparam realtime APB_DRIVE_DELAY = 1.0;
+  // Inputs change a fifth of a period after each edge, 1 ns at 5 ns.
+  function automatic realtime drive_delay();
+    return apb_period / 5.0;
+  endfunction
   localparam int APB_WAIT_LIMIT = 400;
 
   realtime apb_aligned_time;
@@ -173,9 +176,9 @@ module elara_eom_tb;
                              output logic [31:0] rdata, output logic error, output bit completed,
                              input bit back_to_back = 1'b0);
     int waits;
-    if (!(back_to_back && $realtime - apb_aligned_time < APB_DRIVE_DELAY)) begin
+    if (!(back_to_back && $realtime - apb_aligned_time < drive_delay())) begin
       @(posedge apb_clk);
-      #(APB_DRIVE_DELAY);
+      #(drive_delay());
     end
     rdata = 'x;
     error = 1'b0;
@@ -188,7 +191,7 @@ module elara_eom_tb;
     apb_paddr = address;
     apb_pwdata = write ? wdata : 32'hDEAD_BEEF;
     @(posedge apb_clk);
-    #(APB_DRIVE_DELAY);
+    #(drive_delay());
 
     // access phase, completed on the edge after pready is seen
     apb_penable = 1'b1;
@@ -212,7 +215,7 @@ module elara_eom_tb;
     rdata = apb_prdata;
     error = apb_pslverr;
     @(posedge apb_clk);
-    #(APB_DRIVE_DELAY);
+    #(drive_delay());
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     if (completed) begin
@@ -224,16 +227,38 @@ module elara_eom_tb;
 
   // Serve the requests of the test tasks one at a time. The server is a
   // process of its own because the simulator can't compile clock waits in
-  // tasks that it keeps out of line. A request may also pulse apb_presetn or
-  // core_rst_n a given number of APB cycles into its transfer.
+  // tasks that it keeps out of line. A request may also pulse apb_presetn a
+  // given number of APB cycles into its transfer, or core_rst_n a given time
+  // after an APB edge one cycle before the edge that starts the transfer.
+  realtime core_reset_at;
+
   initial begin : apb_server
     apb_request = 1'b0;
     apb_request_reset_cycle = -1;
+    apb_request_core_reset_at = -1.0;
+    core_reset_busy = 1'b0;
     forever begin
       if (!apb_request) begin
         @(posedge apb_clk);
-        #(APB_DRIVE_DELAY);
+        #(drive_delay());
       end else begin
+        if (apb_request_core_reset_at >= 0.0) begin
+          core_reset_at = apb_request_core_reset_at;
+          apb_request_core_reset_at = -1.0;
+          core_reset_busy = 1'b1;
+          fork
+            begin
+              @(posedge apb_clk);
+              #(core_reset_at);
+              core_rst_value = 1'b0;
+              #(40.0);
+              core_rst_value = 1'b1;
+              core_reset_busy = 1'b0;
+            end
+          join_none
+          @(posedge apb_clk);
+          #(0.1);
+        end
         if (apb_request_reset_cycle >= 0) begin
           fork
             apb_transfer(apb_request_write, apb_request_address, apb_request_wdata, apb_reply_rdata, apb_reply_error,
@@ -241,19 +266,12 @@ module elara_eom_tb;
             begin
               repeat (apb_request_reset_cycle) @(posedge apb_clk);
               #(1.5);
-              if (apb_request_reset_core) begin
-                core_rst_value = 1'b0;
-                #(40.0);
-                core_rst_value = 1'b1;
-              end else begin
-                apb_rst_value = 1'b0;
-                #(40.0);
-                apb_rst_value = 1'b1;
-              end
+              apb_rst_value = 1'b0;
+              #(40.0);
+              apb_rst_value = 1'b1;
             end
           join
           apb_request_reset_cycle = -1;
-          apb_request_reset_core = 1'b0;
         end else begin
           apb_transfer(apb_request_write, apb_request_address, apb_request_wdata, apb_reply_rdata, apb_reply_error,
                        apb_reply_completed, apb_request_back_to_back);

@@ -14,7 +14,7 @@ package eom_tb_bench;
   class bench;
 
     localparam int MAX_PHASES = 32;
-    localparam real FAST_APB_NS = 0.6;
+    localparam real FAST_APB_NS = 0.3;
 
     // Run control
 
@@ -64,13 +64,13 @@ package eom_tb_bench;
     // One transfer through the server, with the bus already taken.
     static task apb_call(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                          output logic [31:0] rdata, output logic error, output bit completed,
-                         input bit back_to_back = 1'b0, input int reset_cycle = -1, input bit reset_core = 1'b0);
+                         input bit back_to_back = 1'b0, input int reset_cycle = -1, input realtime core_reset_at = -1.0);
       apb_request_write = write;
       apb_request_address = address;
       apb_request_wdata = wdata;
       apb_request_back_to_back = back_to_back;
       apb_request_reset_cycle = reset_cycle;
-      apb_request_reset_core = reset_core;
+      apb_request_core_reset_at = core_reset_at;
       apb_request = 1'b1;
       while (apb_request) #(0.1);
       rdata = apb_reply_rdata;
@@ -215,8 +215,11 @@ package eom_tb_bench;
       end
       for (int lane = 0; lane < N_LANES; lane++) begin
         consumed[lane] = load_count[lane];
+        loads_at_reset[lane] = load_count[lane];
       end
     endtask
+
+    static int loads_at_reset [N_LANES];
 
     // Sweeps
 
@@ -256,6 +259,7 @@ package eom_tb_bench;
     static int phases_taken;
     static bit phase_bank [MAX_PHASES];
     static bit sweep_no_fit;
+    static longint dwell_register;
 
     // Set a sweep up with every lane of lanes expected to run cleanly.
     static task plan_sweep(input int first, input int phases, input longint dwell, input logic [7:0] lanes,
@@ -268,6 +272,7 @@ package eom_tb_bench;
       sweep_programmed = 0;
       sweep_trailing = 1;
       sweep_no_fit = 1'b0;
+      dwell_register = -1;
       phases_taken = 0;
       table_offset = 0;
       optional_wait = 300.0;
@@ -301,7 +306,7 @@ package eom_tb_bench;
       logic [31:0] last;
       last = 32'((sweep_first + (sweep_programmed > 0 ? sweep_programmed : sweep_phases + sweep_trailing) - 1) % 32);
       reg_write(REG_PHASE_RANGE, (last << 8) | 32'(sweep_first));
-      reg_write(REG_DWELL_WORDS, 32'(sweep_dwell));
+      reg_write(REG_DWELL_WORDS, dwell_register >= 0 ? 32'(dwell_register) : 32'(sweep_dwell));
       reg_write(REG_SETTLE_WORDS, 32'(sweep_settle));
       reg_write(REG_TIMEOUT, 32'(sweep_timeout));
       reg_write(REG_LANE_ENABLE, 32'(sweep_lanes));
@@ -416,6 +421,12 @@ package eom_tb_bench;
       phase_taken_time[k] = $realtime;
       phases_taken = k + 1;
 
+      // LANE_ENABLE is sampled at each command, so a planned change of set
+      // is written while this phase runs.
+      if (k < sweep_phases - 1 && phase_set[k + 1] != phase_set[k]) begin
+        reg_write(REG_LANE_ENABLE, 32'(phase_set[k + 1]));
+      end
+
       // End with a phase of no lane. The lanes leave the set at its command
       // and their clocks stop after the flush, so the readback of the held
       // bank and the last fit run with the lanes gated, which the simulator
@@ -451,13 +462,16 @@ package eom_tb_bench;
 
     static logic [RESULT_ROW_W-1:0] clean_row [MAX_PHASES][N_LANES];
 
-    // Compare the held bank of phase k with the model, lane by lane.
+    // Compare the held bank of phase k with the model. The rows are read in
+    // row order across the lanes, so that every lane is read while the next
+    // phase accumulates in the other bank.
     static task check_held(input int k);
       real saved_period;
       logic [31:0] status;
       logic [HIST_ROW_W-1:0] data;
+      logic [7:0] lanes;
       int phase;
-      int mismatches;
+      int mismatches [N_LANES];
       longint valid_words;
       phase = (sweep_first + k) % 32;
       wait_status(32'b1 << STATUS_HELD, 32'b1 << STATUS_HELD, 200000.0 + real'(sweep_dwell) * 4.0, $sformatf("phase %0d held", phase));
@@ -465,32 +479,42 @@ package eom_tb_bench;
       if (status[12:8] !== 5'(phase) && status[12:8] !== 5'(phase + 1)) begin
         report_error($sformatf("STATUS.PHASE %0d while phase %0d is held", status[12:8], phase));
       end
-      reg_write(REG_HIST_BANK, 32'(status[STATUS_FIT_BANK]));
       phase_bank[k] = status[STATUS_FIT_BANK];
+      if (k > 0 && phase_bank[k] == phase_bank[k - 1]) begin
+        report_error($sformatf("phase %0d held in bank %0d, the bank of the phase before it", phase, phase_bank[k]));
+      end
+
+      reg_write(REG_HIST_BANK, 32'(status[STATUS_FIT_BANK]));
       saved_period = apb_period;
       apb_period = FAST_APB_NS;
+      lanes = phase_read[k] & phase_set[k] & ~phase_dead[k] & phase_exact[k];
       for (int lane = 0; lane < N_LANES; lane++) begin
-        if (!phase_read[k][lane] || !phase_set[k][lane] || phase_dead[k][lane]) continue;
-        if (!phase_exact[k][lane]) continue;
+        mismatches[lane] = 0;
+        if (!lanes[lane]) continue;
         clear_expected(lane);
         valid_words = add_window(lane, phase_first_slot[k][lane], sweep_dwell);
-        mismatches = 0;
-        for (int row = 0; row < ROWS; row++) begin
+        read_valid_words += valid_words;
+      end
+      for (int row = 0; row < ROWS; row++) begin
+        for (int lane = 0; lane < N_LANES; lane++) begin
+          if (!lanes[lane]) continue;
           hist_read(lane, row, data);
           for (int j = 0; j < BINS_PER_ROW; j++) begin
             read_design_hits += longint'(data[32*j +: 32]);
             if (data[32*j +: 32] !== expected[lane][row][j]) begin
-              mismatches++;
-              if (mismatches <= 4) begin
+              mismatches[lane]++;
+              if (mismatches[lane] <= 4) begin
                 report_error($sformatf("phase %0d lane %0d row %0d field %0d: %0d, model %0d", phase, lane, row, j,
                                        data[32*j +: 32], expected[lane][row][j]));
               end
             end
           end
         end
-        read_valid_words += valid_words;
-        progress($sformatf("phase %0d lane %0d: %0d rows read, %0d hits in the model, %0d mismatches", phase, lane, ROWS,
-                           expected_hits(lane), mismatches));
+      end
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        if (!lanes[lane]) continue;
+        progress($sformatf("phase %0d lane %0d: %0d rows of bank %0d read, %0d hits in the model, %0d mismatches", phase, lane, ROWS,
+                           phase_bank[k], expected_hits(lane), mismatches[lane]));
       end
       apb_period = saved_period;
       reg_write(REG_CTRL, 32'h0);
@@ -541,20 +565,28 @@ package eom_tb_bench;
 
     // Follow a started sweep to its end and check it.
     static task follow_sweep();
-      logic [31:0] status;
-      logic [5:0] fault_flags;
-      bit either;
       for (int k = 0; k < sweep_phases; k++) begin
         take_phase(k);
-
         expect_phase(k);
-        progress($sformatf("phase %0d: start tag 0x%04h, lanes 0x%02h, given up 0x%02h", (sweep_first + k) % 32, phase_start[k],
-                           phase_set[k], phase_dead[k]));
+        report_phase(k);
         if (sweep_hold) begin
           check_held(k);
         end
       end
       if (sweep_no_fit) return;
+      finish_sweep();
+    endtask
+
+    static task report_phase(input int k);
+      progress($sformatf("phase %0d: start tag 0x%04h, lanes 0x%02h, given up 0x%02h", (sweep_first + k) % 32, phase_start[k],
+                         phase_set[k], phase_dead[k]));
+    endtask
+
+    // Wait for DONE, then compare STATUS.FAULT, the result rows and LANE_FLAGS.
+    static task finish_sweep();
+      logic [31:0] status;
+      logic [5:0] fault_flags;
+      bit either;
       wait_status(32'h3, 32'h2, 100000.0 + real'(sweep_dwell) * 4.0, "sweep end");
       fault_flags = '0;
       either = 1'b0;
@@ -611,7 +643,6 @@ package eom_tb_bench;
     // port against the fitter model's, before any stimulus.
     static task check_vectors();
       logic [31:0] vectors [VECTOR_SIZE];
-      logic [63:0] raw [TABLE_SIZE];
       int position;
       int cases;
       int lane;
@@ -620,15 +651,7 @@ package eom_tb_bench;
       longint dwell;
       longint first;
 
-      for (int e = 0; e < TABLE_SIZE; e++) raw[e] = 'x;
-      $readmemh("tests/cases/stress_words.hex", raw);
-      table_entries = 0;
-      while (table_entries < TABLE_SIZE && !$isunknown(raw[table_entries])) begin
-        table_count[table_entries] = int'(raw[table_entries][63:48]);
-        table_word[table_entries] = raw[table_entries][42:0];
-        table_entries++;
-      end
-      if (table_entries == 0) report_error("tests/cases/stress_words.hex is missing or empty");
+      load_table("tests/cases/stress_words.hex");
 
       for (int e = 0; e < VECTOR_SIZE; e++) vectors[e] = 'x;
       $readmemh("tests/cases/hist_vectors.hex", vectors);
@@ -775,10 +798,11 @@ package eom_tb_bench;
     // Tests
 
     // Full ppm spread and 8 words of skew; every histogram of every lane
-    // compared. Every word is valid and every lane runs at its full word
-    // rate, so with +workload the run is also the sustained workload: the APB
-    // clock keeps its own period through the window and the throughput is
-    // printed. The fit is left running, since other runs check the rows.
+    // compared, with every bin of every pattern hit. Every word is valid and
+    // every lane runs at its full word rate, so with +workload the run is also
+    // the sustained workload: the APB clock keeps its own period through the
+    // window and the throughput is printed. The fit is left running, since
+    // other runs check the rows.
     static task test_accept();
       int ppm_order [N_LANES];
       int skew_order [N_LANES];
@@ -798,7 +822,14 @@ package eom_tb_bench;
                            -100.0 + 200.0 * real'(ppm_order[lane]) / 7.0, rx_period[lane], (skew_order[lane] * 8) / 7));
       end
       power_up();
+
+      // The window ends with the bin table, which hits every bin of every
+      // pattern at every symbol position, and starts with eye words.
+      load_table("tests/cases/bin_words.hex");
+      set_stimulus(seed, PROFILE_TABLE, 0);
       plan_sweep(31, 1, 1024, 8'hFF, 1'b1, 8'hFF);
+      phase_table[0] = 8'hFF;
+      table_offset = sweep_dwell - table_length();
       sweep_no_fit = 1'b1;
       read_valid_words = 0;
       read_design_hits = 0;
@@ -855,15 +886,25 @@ package eom_tb_bench;
       if (phase_bank[0] != stress_bank) report_error("no dwell reached the stress window's bank again");
     endtask
 
+    // Two phases in a row on lanes 1 and 6 with HOLD. Each held bank is read
+    // whole while the next phase accumulates in the other bank, the banks must
+    // alternate, and the fit results follow.
+    static task test_banks();
+      set_clocks();
+      power_up();
+      plan_sweep(3, 2, 2048, 8'h42, 1'b1, 8'h42);
+      run_sweep();
+    endtask
+
     // Each reset alone and all together, at their minimum lengths.
     static task test_resets();
       set_clocks();
       power_up();
       resets_cleared_banks();
       resets_core_alone();
-      resets_core_in_write();
       resets_apb_alone();
       resets_together();
+      resets_in_fit();
     endtask
 
     // The first dwell after power-up against the model, with memories that
@@ -905,33 +946,6 @@ package eom_tb_bench;
       end
       plan_sweep(2, 1, 1024, 8'h80);
       run_sweep();
-    endtask
-
-    // Core reset at its minimum length in APB cycles 0, 2 and 4 of a write;
-    // the write ends, and the next transfers are applied exactly once.
-    static task resets_core_in_write();
-      logic [31:0] rdata;
-      logic error;
-      bit completed;
-      real saved_period;
-      saved_period = apb_period;
-      apb_period = 5.0;
-      for (int offset = 0; offset < 6; offset += 2) begin
-        reg_write(REG_TIMEOUT, 32'd3000 + 32'(offset));
-        apb_lock();
-        apb_call(1'b1, REG_TIMEOUT, 32'd4000 + 32'(offset), rdata, error, completed, 1'b0, offset, 1'b1);
-        apb_unlock();
-        if (!completed) report_error($sformatf("write cut by a core reset %0d cycles in never completed", offset));
-        wait_ready();
-        reg_expect(REG_TIMEOUT, 32'd1024);
-        reg_write(REG_TIMEOUT, 32'd500 + 32'(offset));
-        reg_write(REG_DWELL_WORDS, 32'd77);
-        #(100.0);
-        reg_expect(REG_TIMEOUT, 32'd500 + 32'(offset));
-        reg_expect(REG_DWELL_WORDS, 32'd77);
-      end
-      progress("core resets in each cycle of a write: every write ended, none repeated");
-      apb_period = saved_period;
     endtask
 
     // APB reset alone in APB cycles 0, 2, 4 and 6 of a write, with a sweep
@@ -998,6 +1012,26 @@ package eom_tb_bench;
       run_sweep();
     endtask
 
+    // A core reset while the fit of a phase runs, followed by a sweep against
+    // the reference.
+    static task resets_in_fit();
+      logic [31:0] status;
+      plan_sweep(22, 1, 256, 8'h08, 1'b1);
+      start_sweep();
+      take_phase(0);
+      check_held(0);
+      #(900.0);
+      status_read(status);
+      if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_DONE] !== 1'b0 || status[STATUS_HELD] !== 1'b0) begin
+        report_error($sformatf("STATUS 0x%08h 900 ns after HOLD cleared, while the fit should run", status));
+      end
+      progress("core reset 900 ns into the fit");
+      pulse_core_reset();
+      wait_ready();
+      plan_sweep(25, 1, 256, 8'h08);
+      run_sweep();
+    endtask
+
     // rx resets of one lane at their minimum length, in each slot of the
     // elastic buffer's 16, around its phase commands and tag returns.
     static task test_rx_resets();
@@ -1024,43 +1058,51 @@ package eom_tb_bench;
     endtask
 
     // Reset the lane's rx side at steps of one rx cycle across a phase
-    // command and the return of its tag. The command is that of the second
-    // phase, sent when the first phase's windows end. Each trial ends with a
-    // core reset, and a clean sweep follows the last.
+    // command and the return of its tag. Each trial is a sweep of its own
+    // that must run to DONE with no core reset. The pulse is timed from the
+    // START write, by the delay to the lane's phase_load measured in a first
+    // sweep. The lane's tags lie behind the other lane's, so the start tag
+    // never depends on its answer.
     static task rx_resets_at_command(input int lane);
       realtime command_delay;
-      realtime window_end;
+      realtime started;
       realtime pulse_time;
-      int given_up;
+      realtime applied;
       int other;
+      int loads;
       other = (lane + 4) % N_LANES;
-      given_up = 0;
+      tag_shift[lane] += tag_of(other, lane_slot[other]) - 16'd6 - tag_of(lane, lane_slot[lane]);
       command_delay = 0.0;
       for (int step = 0; step < 9; step++) begin
-        plan_sweep(10, 2, 64, (8'h01 << lane) | (8'h01 << other), 1'b1);
-        sweep_trailing = 0;
-        start_sweep();
-        take_phase(0);
-        wait_slot(lane, phase_first_slot[0][lane] + sweep_dwell);
-        window_end = $realtime;
-        if (step == 0) begin
-          take_phase(1);
-          command_delay = load_time[lane][(consumed[lane] - 1) % LOAD_DEPTH] - window_end;
-          progress($sformatf("lane %0d applies the next phase %0.1f ns after its window ends", lane, command_delay));
-        end else begin
-          pulse_time = window_end + command_delay + rx_period[lane] * real'(step - 6);
-          if (pulse_time > $realtime) #(pulse_time - $realtime);
-          pulse_rx_reset(lane);
-          #(300.0);
-          if (load_count[lane] == consumed[lane]) given_up++;
+        plan_sweep(8 + step, 1, 64, (8'h01 << lane) | (8'h01 << other));
+        if (step > 0) begin
+          phase_maybe_dead[0][lane] = 1'b1;
+          expect_flags(0, lane, 6'h10, 6'h3F, 1'b1);
         end
-        wait_status(32'b1 << STATUS_HELD, 32'b1 << STATUS_HELD, 20000.0, "first phase held");
-        pulse_core_reset();
-        wait_ready();
+        loads = load_count[lane];
+        start_sweep();
+        started = $realtime;
+        if (step > 0) begin
+          pulse_time = started + command_delay + rx_period[lane] * real'(step - 6);
+          fork
+            begin
+              if (pulse_time > $realtime) #(pulse_time - $realtime);
+              pulse_rx_reset(lane);
+            end
+          join_none
+        end
+        follow_sweep();
+        if (step == 0) begin
+          command_delay = load_time[lane][loads % LOAD_DEPTH] - started;
+          progress($sformatf("lane %0d applies a phase %0.1f ns after START", lane, command_delay));
+        end else if (load_count[lane] > loads) begin
+          applied = load_time[lane][loads % LOAD_DEPTH];
+          progress($sformatf("rx reset %0.1f ns from the lane's phase_load (%0d rx cycles planned), sweep done", pulse_time - applied,
+                             step - 6));
+        end else begin
+          progress($sformatf("rx reset at %0d rx cycles from the expected phase_load, which never came, sweep done", step - 6));
+        end
       end
-      progress($sformatf("lane %0d: 8 rx resets around a phase command, the lane gave no tag after %0d", lane, given_up));
-      plan_sweep(20, 1, 512, (8'h01 << lane) | (8'h01 << other));
-      run_sweep();
     endtask
 
     // Lanes disabled and enabled.
@@ -1099,6 +1141,22 @@ package eom_tb_bench;
       end
 
       enables_around_window_end(2, 3);
+      enables_rx_reset_while_out(3);
+    endtask
+
+    // rx resets of a lane whose clocks are stopped, since the phase of no
+    // lane that ends every sweep has left it out, once after an even and once
+    // after an odd number of phase commands to it. The next phase with the
+    // lane must match the model exactly.
+    static task enables_rx_reset_while_out(input int lane);
+      for (int trial = 0; trial < 2; trial++) begin
+        reg_expect(REG_LANE_ENABLE, 32'h0);
+        progress($sformatf("lane %0d: rx reset while disabled, after %0d phase commands", lane, load_count[lane] - loads_at_reset[lane]));
+        pulse_rx_reset(lane);
+        #(100.0);
+        plan_sweep(12 + trial, 1, 256, 8'h01 << lane, 1'b1, 8'h01 << lane);
+        run_sweep();
+      end
     endtask
 
     // Clear a lane's enable at steps around the end of its window, so that it
@@ -1131,6 +1189,8 @@ package eom_tb_bench;
 
     // Missed start, tag slip, overflow, a lane without slots, and abort.
     static task test_errors();
+      logic [31:0] status;
+      int loads;
       set_clocks();
       power_up();
 
@@ -1169,29 +1229,40 @@ package eom_tb_bench;
         end
       join
 
-      // lane 6 without slots: rx_clk6 stopped, then rx_rst_n6 held low
+      // rx_clk3 stopped in mid-dwell while lane 3 stays enabled, so the next
+      // phase times out on it and commands the others twice
       sweep_timeout = 200;
-      progress("rx_clk6 stopped in mid-dwell and across a phase command");
-      plan_sweep(2, 2, 700, 8'h41);
-      expect_flags(0, 6, 6'h08);
-      expect_flags(1, 6, 6'h08);
-      phase_dead[1][6] = 1'b1;
-      phase_timed_out[1][6] = 1'b1;
+      progress("rx_clk3 stopped in mid-dwell and across the next phase command");
+      plan_sweep(2, 2, 600, 8'h49);
+      expect_flags(0, 3, 6'h08);
+      expect_flags(1, 3, 6'h08);
+      phase_dead[1][3] = 1'b1;
+      phase_timed_out[1][3] = 1'b1;
       fork
         run_sweep();
         begin
           wait_taken(0);
-          wait_slot(6, phase_first_slot[0][6] + 400);
-          rx_stopped[6] = 1'b1;
+          wait_slot(3, phase_first_slot[0][3] + 300);
+          rx_stopped[3] = 1'b1;
         end
       join
-      rx_rst_value[6] = 1'b0;
-      rx_stopped[6] = 1'b0;
-      #(20.0);
-      rx_rst_value[6] = 1'b1;
-      #(20.0);
-      consumed[6] = load_count[6];
 
+      // The lane left at the last command, so it answers its newest command
+      // once rx_clk3 runs again and it is enabled between sweeps. Its tags are
+      // then moved level with the others, since it fell behind while stopped.
+      loads = load_count[3];
+      rx_stopped[3] = 1'b0;
+      reg_write(REG_LANE_ENABLE, 32'h08);
+      #(100.0);
+      reg_write(REG_LANE_ENABLE, 32'h00);
+      if (load_count[3] != loads + 1 || load_code[3][loads % LOAD_DEPTH] !== 5'd3) begin
+        report_error($sformatf("lane 3 applied %0d commands after rx_clk3 ran again, the first with code %0d", load_count[3] - loads,
+                               load_code[3][loads % LOAD_DEPTH]));
+      end
+      consumed[3] = load_count[3];
+      align_tag(3, 0);
+
+      // lane 6 without slots: rx_rst_n6 held low
       progress("rx_rst_n6 held low in mid-dwell and across a phase command");
       plan_sweep(5, 2, 700, 8'h41);
       expect_flags(0, 6, 6'h10);
@@ -1214,9 +1285,45 @@ package eom_tb_bench;
       join
       sweep_timeout = 1024;
 
-      // abort in mid-dwell ends the sweep after the current phase
+      // rx_clk2 stopped while a command crosses, with TIMEOUT at 0, so the
+      // deskew waits for lane 2 until ABORT. The sweep then starts again, and
+      // rx_clk2 runs again in the new deskew. The lane must answer only the
+      // newest command, and the start tag counts from that answer.
+      progress("rx_clk2 stopped across a phase command with TIMEOUT 0, abort in the deskew, and START again");
+      sweep_timeout = 0;
+      plan_sweep(14, 1, 400, 8'h05);
+      rx_stopped[2] = 1'b1;
+      start_sweep();
+      #(300.0);
+      status_read(status);
+      if (status[STATUS_BUSY] !== 1'b1) report_error("the sweep ended with lane 2 silent and TIMEOUT at 0");
+      reg_write(REG_CTRL, 32'b1 << CTRL_ABORT);
+      wait_status(32'b1 << STATUS_BUSY, 32'h0, 20000.0, "abort in the deskew");
+      reg_write(REG_STATUS, (32'b1 << STATUS_DONE) | (32'b1 << STATUS_FAULT));
+      for (int lane = 0; lane < N_LANES; lane++) reg_write(REG_LANE_FLAGS + 16'(4 * lane), 32'h3F);
+      if (load_count[2] != consumed[2]) report_error("lane 2 applied a phase while rx_clk2 was stopped");
+
+      // The command in flight still reaches phase2_load, and then the kept
+      // newest command, whose answer alone counts.
+      start_sweep();
+      #(300.0);
+      align_tag(2, 0);
+      rx_stopped[2] = 1'b0;
+      #(100.0);
+      if (load_count[2] != consumed[2] + 2) begin
+        report_error($sformatf("lane 2 applied %0d commands once rx_clk2 ran again, not the old and the newest",
+                               load_count[2] - consumed[2]));
+      end else begin
+        consumed[2]++;
+      end
+      follow_sweep();
+      sweep_timeout = 1024;
+
+      // abort in mid-dwell ends the sweep after the current phase, here
+      // with DWELL_WORDS above 2^28
       progress("abort");
       plan_sweep(9, 1, 1000, 8'h01);
+      dwell_register = 32'h1FFF_FFFF;
       sweep_programmed = 4;
       expect_flags(0, 0, 6'h20);
       fork
@@ -1242,6 +1349,11 @@ package eom_tb_bench;
       progress("three phases, each shorter than a fit");
       plan_sweep(20, 3, 200, 8'h20);
       run_sweep();
+
+      progress("DWELL_WORDS of 0, which counts one slot");
+      plan_sweep(24, 1, 1, 8'h01);
+      dwell_register = 0;
+      run_sweep();
     endtask
 
     // Make one lane end its window last, with the hits of its last word in
@@ -1265,6 +1377,168 @@ package eom_tb_bench;
       phase_table[0] = 8'h01 << lane;
       run_sweep();
       for (int i = 0; i < N_LANES; i++) set_rx_ppm(i, 0.0);
+    endtask
+
+    // Start tags at chosen distances from the tag of the last word that each
+    // lane delivered before its arm. Every lane's tag is held through the
+    // phase command, moved to the start tag less the distance on the word
+    // after its phase_load, and held there until the arm has passed. A lane at
+    // distance 0 or 1, or 2^15 + 1 or more, must end at once with the
+    // missed-start flag alone. Any other must start counting at the slot that
+    // carries the start tag, which a held tag before it or a slip after it
+    // would show as a flag. The fit is cut short by a core reset.
+    localparam int ARM_TRIALS = 3;
+    localparam int ARM_DISTANCE [ARM_TRIALS][N_LANES] = '{
+      '{2, 32, 1, 33, 31, 64, 3, 32769},
+      '{1, 0, 0, 2, 65535, 1, 63, 32},
+      '{32, 31, 2, 1, 0, 33, 1, 64}};
+    localparam int ARM_READ [ARM_TRIALS] = '{1, 3, -1};
+
+    static task test_arm();
+      set_clocks();
+      power_up();
+      for (int trial = 0; trial < ARM_TRIALS; trial++) begin
+        arm_trial(trial);
+      end
+      for (int lane = 1; lane < N_LANES; lane++) align_tag(lane, 0);
+    endtask
+
+    static task arm_trial(input int trial);
+      logic [15:0] base;
+      logic [15:0] start;
+      logic [31:0] status;
+      int latest;
+      int distance;
+      plan_sweep(trial, 1, 128, 8'hFF, 1'b1, ARM_READ[trial] < 0 ? 8'h00 : 8'h01 << ARM_READ[trial]);
+      latest = $urandom_range(N_LANES - 1, 0);
+      base = 16'($urandom());
+      start = base + 16'(sweep_settle);
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        distance = ARM_DISTANCE[trial][lane];
+        hold_tag(lane, lane == latest ? base : base - 16'($urandom_range(12, 1)));
+        jump_tag[lane] = start - 16'(distance);
+        jump_pending[lane] = 1'b1;
+        if (distance < 2 || distance > 32768) expect_flags(0, lane, 6'h01);
+      end
+      progress($sformatf("trial %0d: tags held, lane %0d latest, start tag 0x%04h", trial, latest, start));
+      start_sweep();
+      take_phase(0);
+      if (phase_start[0] !== start) report_error($sformatf("start tag 0x%04h expected, the bench found 0x%04h", start, phase_start[0]));
+
+      // Release the tags well after the arm, and find each lane's start slot.
+      #(400.0);
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        if (jump_pending[lane]) report_error($sformatf("lane %0d: no phase_load to move its held tag", lane));
+        distance = ARM_DISTANCE[trial][lane];
+        phase_first_slot[0][lane] = lane_slot[lane] + longint'(distance);
+        release_tag(lane);
+      end
+      expect_phase(0);
+      report_phase(0);
+      check_held(0);
+      status_read(status);
+      if (status[STATUS_FAULT] !== 1'b1) report_error("STATUS.FAULT clear after windows with the missed-start flag");
+      check_lane_flags();
+      progress($sformatf("trial %0d: distances %0d %0d %0d %0d %0d %0d %0d %0d, flags as expected", trial, ARM_DISTANCE[trial][0],
+                         ARM_DISTANCE[trial][1], ARM_DISTANCE[trial][2], ARM_DISTANCE[trial][3], ARM_DISTANCE[trial][4],
+                         ARM_DISTANCE[trial][5], ARM_DISTANCE[trial][6], ARM_DISTANCE[trial][7]));
+      pulse_core_reset();
+      wait_ready();
+    endtask
+
+    // Core resets at steps of a fraction of a core cycle across APB transfers
+    // at the 5 ns period, from 6 ns before the setup phase on: a read of
+    // SETTLE_WORDS alone, and a write of it followed at once by a read. Each
+    // happens after an even and after an odd number of transfers since the
+    // previous core reset, which sets the toggles of the crossing back to
+    // zero.
+    localparam real CROSSING_READ_STEP = 1.15;
+    localparam int CROSSING_READ_STEPS = 36;
+    localparam real CROSSING_WRITE_STEP = 2.45;
+    localparam int CROSSING_WRITE_STEPS = 29;
+
+    static int crossing_okay [2];
+    static int crossing_refused [2];
+
+    static task test_crossing();
+      set_clocks(5.0);
+      power_up();
+      for (int kind = 0; kind < 2; kind++) begin
+        crossing_okay[kind] = 0;
+        crossing_refused[kind] = 0;
+      end
+      for (int odd = 0; odd < 2; odd++) begin
+        for (int step = 0; step < CROSSING_READ_STEPS; step++) begin
+          crossing_trial(1'b0, odd == 1, CROSSING_READ_STEP * real'(step), 32'h1000 + 32'(2 * step + odd));
+        end
+        progress($sformatf("core resets across a read after %0s transfers: %0d reads completed OKAY, %0d with pslverr so far",
+                           odd ? "an odd number of" : "an even number of", crossing_okay[0], crossing_refused[0]));
+      end
+      for (int odd = 0; odd < 2; odd++) begin
+        for (int step = 0; step < CROSSING_WRITE_STEPS; step++) begin
+          crossing_trial(1'b1, odd == 1, CROSSING_WRITE_STEP * real'(step), 32'h2000 + 32'(2 * step + odd));
+        end
+        progress($sformatf("core resets across a write and a read after %0s transfers: %0d writes OKAY, %0d with pslverr so far",
+                           odd ? "an odd number of" : "an even number of", crossing_okay[1], crossing_refused[1]));
+      end
+      progress($sformatf("reads: %0d OKAY, %0d pslverr; writes: %0d OKAY, %0d pslverr", crossing_okay[0], crossing_refused[0],
+                         crossing_okay[1], crossing_refused[1]));
+    endtask
+
+    static task crossing_trial(input bit write_first, input bit odd, input realtime offset, input logic [31:0] value);
+      logic [31:0] rdata;
+      logic [31:0] want;
+      logic error;
+      logic write_error;
+      bit completed;
+      bit write_completed;
+      int refused;
+
+      // Wait for the crossing after the last reset at the fast period, then
+      // count transfers: this read, the LANE_ENABLE write that stops the
+      // lanes' clocks, the SETTLE_WORDS write and, for an even count, one
+      // more read. The transfers under test run at 5 ns.
+      apb_period = FAST_APB_NS;
+      refused = 0;
+      forever begin
+        apb_access(1'b0, REG_ID, 32'h0, rdata, error, completed);
+        if (completed && error === 1'b0) break;
+        refused++;
+        if (refused > 40) begin
+          report_error("the crossing still refuses accesses 40 transfers after a core reset");
+          break;
+        end
+      end
+      reg_write(REG_LANE_ENABLE, 32'h0);
+      reg_write(REG_SETTLE_WORDS, value);
+      if (!odd) reg_expect(REG_ID, ID_VALUE);
+      apb_period = 5.0;
+
+      apb_lock();
+      if (write_first) begin
+        apb_call(1'b1, REG_SETTLE_WORDS, value + 32'h100, rdata, write_error, write_completed, 1'b0, -1, offset);
+        apb_call(1'b0, REG_SETTLE_WORDS, 32'h0, rdata, error, completed, 1'b1);
+        if (!write_completed) report_error($sformatf("write with a core reset %0.2f ns from its setup phase never completed", offset - 6.0));
+        if (write_error === 1'b0) crossing_okay[1]++;
+        else crossing_refused[1]++;
+        want = write_error === 1'b0 ? value + 32'h100 : value;
+      end else begin
+        apb_call(1'b0, REG_SETTLE_WORDS, 32'h0, rdata, error, completed, 1'b0, -1, offset);
+        if (error === 1'b0) crossing_okay[0]++;
+        else crossing_refused[0]++;
+        want = value;
+      end
+      apb_unlock();
+      if (!completed) begin
+        report_error($sformatf("read with a core reset %0.2f ns from %s setup phase never completed", offset - 6.0,
+                               write_first ? "the write's" : "its"));
+      end else if (error === 1'b0 && rdata !== (want & 32'hFFFF)) begin
+        report_error($sformatf("read completed OKAY with 0x%08h, 0x%08h written, core reset %0.2f ns from the %s setup phase", rdata,
+                               want & 32'hFFFF, offset - 6.0, write_first ? "write's" : "read's"));
+      end else if (error !== 1'b0 && rdata !== 32'h0) begin
+        report_error($sformatf("refused read returned 0x%08h, core reset %0.2f ns from the setup phase", rdata, offset - 6.0));
+      end
+      wait (!core_reset_busy);
     endtask
 
     // Addresses that the register map leaves out
@@ -1484,6 +1758,9 @@ package eom_tb_bench;
         "errors": test_errors();
         "fit": test_fit();
         "apb": test_apb();
+        "banks": test_banks();
+        "arm": test_arm();
+        "crossing": test_crossing();
         default: report_error($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

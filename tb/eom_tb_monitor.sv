@@ -61,7 +61,7 @@ module eom_tb_monitor #(
     mon_sample = word.sample;
     mon_decision = word.decision;
     mon_prior = word.prior;
-    mon_tag = eom_tb_pkg::tag_of(LANE, eom_tb_pkg::lane_slot[LANE]);
+    mon_tag = eom_tb_pkg::tag_now(LANE, eom_tb_pkg::lane_slot[LANE]);
   endtask
 
   initial begin
@@ -98,6 +98,10 @@ module eom_tb_monitor #(
       code_known = 1'b0;
     end
     load_seen = (phase_load === 1'b1);
+    if (load_seen && eom_tb_pkg::jump_pending[LANE]) begin
+      eom_tb_pkg::hold_tag(LANE, eom_tb_pkg::jump_tag[LANE]);
+      eom_tb_pkg::jump_pending[LANE] = 1'b0;
+    end
     eom_tb_pkg::lane_slot[LANE]++;
     drive_slot();
   end

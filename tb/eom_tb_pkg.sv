@@ -92,6 +92,14 @@ package eom_tb_pkg;
   logic [4:0] load_code [N_LANES][LOAD_DEPTH];
   realtime load_time [N_LANES][LOAD_DEPTH];
 
+  // Held tags. While tag_held is set a lane's words all carry held_tag, and
+  // with jump_pending set the lane moves its held tag to jump_tag on the word
+  // after its next phase_load.
+  bit tag_held [N_LANES];
+  logic [15:0] held_tag [N_LANES];
+  bit jump_pending [N_LANES];
+  logic [15:0] jump_tag [N_LANES];
+
   // run options and clocks
   localparam real NOMINAL_RX_MHZ = 830.08;
   string test_name;
@@ -121,7 +129,8 @@ package eom_tb_pkg;
   logic [31:0] apb_request_wdata;
   bit apb_request_back_to_back;
   int apb_request_reset_cycle;
-  bit apb_request_reset_core;
+  realtime apb_request_core_reset_at;
+  bit core_reset_busy;
   logic [31:0] apb_reply_rdata;
   logic apb_reply_error;
   bit apb_reply_completed;
@@ -142,6 +151,28 @@ package eom_tb_pkg;
 
   function automatic logic [15:0] tag_of(input int lane, input longint slot);
     return first_tag[lane] + 16'(slot) + tag_shift[lane];
+  endfunction
+
+  function automatic logic [15:0] tag_now(input int lane, input longint slot);
+    return tag_held[lane] ? held_tag[lane] : tag_of(lane, slot);
+  endfunction
+
+  function automatic void hold_tag(input int lane, input logic [15:0] tag);
+    held_tag[lane] = tag;
+    tag_held[lane] = 1'b1;
+  endfunction
+
+  // Let a held lane's tags run on from its held tag. Slot lane_slot + 1 is
+  // the next one driven, whether or not the monitor has stepped in this time
+  // step already.
+  function automatic void release_tag(input int lane);
+    tag_shift[lane] += held_tag[lane] + 16'd1 - tag_of(lane, lane_slot[lane] + 1);
+    tag_held[lane] = 1'b0;
+  endfunction
+
+  // Put a lane's tags back level with a reference lane's, as after power-up.
+  function automatic void align_tag(input int lane, input int reference);
+    tag_shift[lane] += tag_of(reference, lane_slot[reference]) + 16'(lane % 3) - 16'(reference % 3) - tag_of(lane, lane_slot[lane]);
   endfunction
 
   function automatic void record_load(input int lane, input longint slot, input logic [15:0] tag, input logic [4:0] code);
@@ -252,6 +283,22 @@ package eom_tb_pkg;
       end
     end
     return hashed_word(lane, slot);
+  endfunction
+
+  // Read a run-length coded word table of the histogram model. Entries that
+  // the file leaves out keep all ones, which no entry can hold, since bits
+  // 47:43 are always zero.
+  function automatic void load_table(input string path);
+    logic [63:0] raw [TABLE_SIZE];
+    for (int e = 0; e < TABLE_SIZE; e++) raw[e] = '1;
+    $readmemh(path, raw);
+    table_entries = 0;
+    while (table_entries < TABLE_SIZE && raw[table_entries] !== '1) begin
+      table_count[table_entries] = int'(raw[table_entries][63:48]);
+      table_word[table_entries] = raw[table_entries][42:0];
+      table_entries++;
+    end
+    if (table_entries == 0) report_error($sformatf("%s is missing or empty", path));
   endfunction
 
   // Smallest sample, as a two's-complement byte, that falls in a bin.
