@@ -87,7 +87,7 @@ model or flow run that covers it; :doc:`verification` describes the runs.
      - medium
      - The lane reports rx-in-reset and a no-slot time-out; the top ends
        that lane's window and flags its row, and the others go on.
-     - Bench run ``test=errors``: rx_rst_n6 held low, and rx_clk6 stopped,
+     - Bench run ``test=errors``: rx_rst_n6 held low, and rx_clk3 stopped,
        across a phase command and in mid-dwell.
    * - R9
      - A 256-bit result row takes eight APB reads, and a fusion write
@@ -136,3 +136,64 @@ model or flow run that covers it; :doc:`verification` describes the runs.
        registers, and ``apb_paddr`` is decoded in the setup phase.
      - Sign-off timing port items on ``apb_*``; bench run ``test=apb``
        with back-to-back reads and writes.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave four more
+cases. Each was run as a directed test on the design as it stood, and each
+passed, so the design was left as it was. Where the specification left the
+behaviour open, it now settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - #
+     - Failing case
+     - Outcome
+     - Why it holds
+     - Covered by
+   * - S1
+     - A lane whose rx_clk stops, or whose rx side is reset between the
+       phase command and its answer, never returns a tag, and the deskew
+       waits for it with all eight lanes.
+     - already handled
+     - The deskew gives a lane up on ``sts_rx_reset`` seen at any time
+       from the command to the answer, whatever ``TIMEOUT`` holds, and on
+       the time-out; a given-up lane is still armed and ends flagged.
+     - Bench run ``test=errors``: rx_clk3 stopped in mid-dwell and across
+       the next command. Run ``test=rx_resets``: an rx reset in each rx
+       cycle around the command, with no core reset after it, and the sweep
+       reaching ``DONE`` every time.
+   * - S2
+     - An rx reset of a disabled lane clears the rx half of its crossings
+       while the gated core half, with no clock, keeps a stale toggle.
+     - already handled
+     - The core half synchronizes rx_rst_n on the ungated core branch and
+       enters reset from it, and a core or buffer reset opens the core
+       gate, so both halves clear together.
+     - Bench run ``test=enables``: rx reset of disabled lane 3 after odd
+       and even command counts, then the lane's held bank read exactly.
+   * - S3
+     - A core reset clears the acknowledge, which the APB half takes for
+       the answer to a waiting transfer, so a lost write ends without
+       ``apb_pslverr``.
+     - already handled
+     - The core half's reset register rises one core cycle before it clears
+       the acknowledge, and both bits are bounded to 600 ps, so the APB half
+       always sees the reset no later than the cleared acknowledge and ends
+       the transfer with ``apb_pslverr``.
+     - Bench run ``test=crossing``: a core reset stepped across reads and
+       writes after even and odd transfer counts (52 reads OKAY with the
+       written value, 20 with ``apb_pslverr``, none with the reset value).
+   * - S4
+     - The fit clears the finished bank row by row as software reads it, so
+       no complete histogram can be read.
+     - already handled
+     - ``CTRL.HOLD`` keeps the finished bank from the fit while
+       ``STATUS.HELD`` is high. The interface now says that a histogram
+       read outside a hold is not defined.
+     - Bench run ``test=banks``: two held phases in a row on lanes 1 and 6,
+       each bank read whole while the other accumulates under traffic.
+
