@@ -181,7 +181,8 @@
    "+test=apb +seed=9",
    "+test=banks +seed=10",
    "+test=arm +seed=11",
-   "+test=crossing +seed=12"
+   "+test=crossing +seed=12",
+   "+test=lane +seed=13"
   ],
   "timescale": "1ps/1fs"
  },

@@ -99,7 +99,11 @@
    "+test=enables +seed=6",
    "+test=errors +seed=7",
    "+test=fit +seed=8",
-   "+test=apb +seed=9"
+   "+test=apb +seed=9",
+   "+test=banks +seed=10",
+   "+test=arm +seed=11",
+   "+test=crossing +seed=12",
+   "+test=lane +seed=13"
   ],
   "timescale": "1ps/1fs"
  },

@@ -77,7 +77,7 @@ Three word profiles are used:
 * table: words read from a run-length coded table of the model from a
   chosen slot of each lane on, and eye words elsewhere.
 
-There are two tables. ``bin_words.hex`` hits every bin of every pattern at
+There are three tables. ``bin_words.hex`` hits every bin of every pattern at
 every symbol position, in 512 words at ``N_BINS`` = 32. The prior and the
 decisions of word w come from the low 8 bits of w, so that each symbol's
 pattern is 4 of those bits, and its bin comes from the other 4 bits and from
@@ -87,9 +87,18 @@ of rows 42 and 44 (pattern 5). It then flags rows 42 and 44 field by field
 on successive words, so that each spills back to back, flags the other rows
 in a shuffled order, two or three on one edge, and ends with the hot row
 127, which it flags last and then sends 4,096 more hits in four-hit words.
-The table is 13,838 words long.
+The table is 13,838 words long. ``carry_words.hex`` is the bin table four
+times over, which takes every counter through two carries of its low three
+bits, followed by words with prior 0 and decisions (3, 0, 3, 0). These give
+two hits a word to bin 16 of pattern 3 (row 28, field 0) and two to bin 29
+of pattern 12 (row 103, field 1), since neither pattern can follow itself.
+For four words the pattern-3 hits go to bin 0 instead, so that row 103 flags
+first and is served, and row 28 then flags below the last grant, where the
+arbiter has to wrap. The two bins end with 4,104 and 4,112 hits, so each is
+spilled twice within the window. The table is 4,096 words long, and the
+bench checks these counts before it uses it.
 
-``python3 model/gen_cases.py`` writes both tables, ``hist_vectors.hex`` (six
+``python3 model/gen_cases.py`` writes the three tables, ``hist_vectors.hex`` (six
 windows and their exact histograms, one of them across slot 2^32 and two
 over the stress table) and ``fit_tables.hex`` (the four tables of the
 fitter model). ``--check`` compares the files with what the models give now
@@ -265,6 +274,21 @@ at any ratio. The ``crossing`` run and the APB parts of ``resets`` and
        ``apb_pslverr`` must return the value last written, never the reset
        value 64, and a refused read must return zero.
      - R7, review case 3
+   * - ``+test=lane +seed=13``
+     - Corner cases of the lane window and counters, in three sweeps whose
+       fits are cut short by a core reset. Lane 2 counts the carry table.
+       All eight lanes are armed with their tags held 40 short of a start
+       tag on a multiple of 64, then jump for 8 words to the start plus 1,
+       2, 32, 33 or 2^15, which must end the window with the missed-start
+       flag, or less 1, 32 or 2^15 - 1, which must not, and back to 3 short
+       of the start. With ``TIMEOUT`` at 301, the core clock runs at 5 ns for
+       40 words, so lanes 1, 3, 5 and 6 drop words while armed and their
+       start slots come 12 to 15 words after the clock is back: the overflow
+       flag and exact counts. Lane 3 then loses its slots for 261 core
+       cycles, with no flag, and lane 6 for 341, with the no-slot flag. The
+       held banks of lanes 2, 6, 1 and 3 are compared bin by bin, and every
+       lane's ``LANE_FLAGS`` and ``STATUS.FAULT`` after each sweep.
+     - the lane's counters, arbiter, window and buffer
 
 Review cases
 ------------
@@ -324,7 +348,7 @@ These rules were assumed where the specification leaves the behaviour open:
 Results
 -------
 
-All eleven runs were run on the RTL as it stands, with the seeds of the
+All twelve runs were run on the RTL as it stands, with the seeds of the
 table above, in the two-state simulator through the sign-off bench check,
 and in the four-state simulator. All pass in both. The four-state runs start
 from unknown memories and registers, and no control output was unknown
@@ -382,9 +406,16 @@ after reset in any of them.
      - 12 us
      - 4.9 to 5.5 s
      - pass
+   * - ``lane``
+     - 21 us
+     - 6.1 to 6.3 s
+     - pass
 
 The eleven runs took 90 to 98 s together in the last measurements, on a
-machine shared with other work (load about 10). An earlier state of this
+machine shared with other work (load about 10). With the ``lane`` run the
+twelve took 119 s in the sign-off bench check, at a load of about 17 on 15
+cores, where ``lane`` took 6.2 s and ``arm`` 4.0 s. The ``lane`` time above
+was measured at that load and above, so it is high against the others. An earlier state of this
 bench took 78 s on a quiet machine, where the eight runs before it took
 53 s. Against the specification's 40 s the bench therefore misses its time
 limit by more than before. The fit costs about 2.7 us of simulated time for
@@ -400,7 +431,8 @@ Mutants and coverage
 
 The sign-off mutant check (30 mutants over all modules, 20 in control
 logic) was run on this bench, without the abort in the deskew and the
-window of ``DWELL_WORDS`` 0, which came later and can only add catches.
+window of ``DWELL_WORDS`` 0, which came later and can only add catches. It
+was run again with all twelve runs and gave the same figures and survivors.
 
 .. list-table::
    :header-rows: 1
@@ -446,6 +478,52 @@ inverted bin line of lane 0 and the lost counter take of lane 5, and
   orders were tried on the mutant, and none failed. Only some sets of rows
   pending at once reach that bit.
 
+In control logic, lane 7's arbiter pointer updated in every cycle without a
+grant survives. It changes only the order in which pending rows are served.
+
+The lane's own sign-off draws 30 mutants over the lane's modules and 20
+more in its control logic, and runs this bench on them. A mutant changes the
+module, so it acts in every lane. With the eight runs before ``banks``, 22 of
+30 and 16 of 20 were caught. The draw was run again with all twelve runs.
+
+.. list-table:: Mutants of the lane
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - Eight runs
+     - Twelve runs
+     - Bar
+   * - Mutants, all modules
+     - 22 of 30
+     - 27 of 30 (90%)
+     - 85%
+   * - Mutants, control logic
+     - 16 of 20
+     - 18 of 20 (90%)
+     - 70%
+
+Of the survivors of the eight runs, the ``lane`` run catches six: an upper
+bit of one counter's increment (the bin table four times over), a row flag
+that never reaches the scanner and a stuck bit of the arbiter's prefix (the
+two hot bins), a stuck bit of the start distance (tags past the start), the
+drop branch of the write pointer (the overflow before the start) and a bit
+of the no-slot counter (the gap of 261 cycles). The ``arm`` run catches the
+lost flag of a known last tag. Five survive, and no run at the top's ports
+can reach them:
+
+* The scan clock stuck at 0 in the clock mux. The bench holds ``scan_mode``
+  low, as functional mode needs, and the RTL ties ``scan_out`` low.
+* The core gate's enable stuck at 1. The top changes ``ctl_enable`` only
+  while the lane is idle, so a gate that never stops changes only power.
+* The arbiter's pointer held in reset, so that it always starts from row 0.
+  This changes only the order of service. A row can't wait long enough to
+  lose a carry, since a flag takes 2,048 hits and a grant 2 cycles.
+* The drain state's wait cut to one cycle. The flush then starts a cycle
+  early, but the hits of the last slot still reach row 0 before it is sent
+  (the ``fit`` run puts them there), so only the timing moves.
+* ``sts_busy`` inverted. The top leaves the lane's ``sts_busy`` unconnected.
+
 The coverage figures count with the exclusions in
 ``signoff/elara_eom.coverage.toml``: the default items of three state
 machines, the lane's own clamp of a zero dwell, which the top's clamp keeps
@@ -478,8 +556,14 @@ Not covered
   ports. The wait for a lane that joins a running sweep was not reached,
   since a lane's clocks already run when ``LANE_ENABLE`` is written ahead of
   its command.
-* An overflow is reachable only by breaking the clock ratio: lane 3 runs at
-  2 GHz for 100 ns.
+* An overflow is reachable only by breaking the clock ratio. The ``errors``
+  run drives lane 3 at 2 GHz for 100 ns in mid-dwell, where the counts that
+  follow can't be predicted. The ``lane`` run slows the core clock to 5 ns
+  for 40 words while the windows are armed, and checks the counts that
+  follow, but only with the drops ended before the start slot.
+* The carry table takes every counter through two carries of its low three
+  bits and two bins past 4,096 hits, not every counter through every value
+  of its upper bits.
 * The rx reset trials and the all-resets case are checked through result
   rows and one held bank, not through every bin of every trial.
 * Gate-level runs were not run.

@@ -421,6 +421,52 @@ def stress_table(n_bins, rows=None, fill=2047, double_rows=(), hot_row=None, ham
     return run_length(words)
 
 
+def carry_bins(n_bins):
+    """Pattern and bin of the two hot bins of the carry table."""
+    return (3, n_bins // 2), (12, n_bins - 3)
+
+
+def carry_table(n_bins, repeats=4, lead_words=4, above=4104):
+    """Counter carries in one window.
+
+    The bin table, repeated, takes every counter through several carries of
+    its low three bits. Words with prior 0 and decisions (3, 0, 3, 0) then
+    give two hits a word to one bin of pattern 3 and two to one bin of pattern
+    12, since neither pattern can follow itself. For lead_words words the
+    pattern-3 hits go to bin 0 instead, so that the pattern-12 bin flags first
+    and is served, and the pattern-3 row then flags below the last grant,
+    where the arbiter has to wrap. Both hot bins end with at least above hits,
+    so that each is spilled twice within the window.
+    """
+    (low_pattern, low_bin), (high_pattern, high_bin) = carry_bins(n_bins)
+    prior = low_pattern // 4
+    decision = (low_pattern % 4) | (prior << 2) | ((low_pattern % 4) << 4) | (prior << 6)
+    if 4 * (low_pattern % 4) + prior != high_pattern:
+        raise ValueError("the hot patterns must mirror each other")
+
+    def hot_word(first_bin):
+        sample = 0
+        for k, bin_index in enumerate((first_bin, high_bin, first_bin, high_bin)):
+            sample |= bin_sample(bin_index, n_bins) << (8 * k)
+        return Word(1, sample, decision, prior)
+
+    words = [word for count, word in bin_table(n_bins) for _ in range(count)] * repeats
+    rows = empty_rows(n_bins)
+    for word in words:
+        add_word(rows, word, n_bins)
+    low_count = rows[row_of(low_pattern, low_bin, n_bins)][low_bin % BINS_PER_ROW]
+    high_count = rows[row_of(high_pattern, high_bin, n_bins)][high_bin % BINS_PER_ROW]
+    if low_count != high_count:
+        raise ValueError("the bin table must fill both hot bins alike")
+
+    # fill both to just below the flag, lead with the pattern-12 bin, then go on
+    # with both past 4,096
+    fill = (2044 - low_count) // 2
+    after = -(-(above - low_count - 2 * fill) // 2)
+    words += [hot_word(low_bin)] * fill + [hot_word(0)] * lead_words + [hot_word(low_bin)] * after
+    return run_length(words)
+
+
 # Self-check
 
 def selftest(n_bins=None, seed=1):

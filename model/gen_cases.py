@@ -85,9 +85,12 @@ def main():
     print(f"stress table: {len(table)} entries, {model.table_length(table)} words")
     bins = model.bin_table(n_bins)
     print(f"bin table: {len(bins)} entries, {model.table_length(bins)} words")
+    carry = model.carry_table(n_bins)
+    print(f"carry table: {len(carry)} entries, {model.table_length(carry)} words")
     outputs = {
         "stress_words.hex": table_lines(table),
         "bin_words.hex": table_lines(bins),
+        "carry_words.hex": table_lines(carry),
         "hist_vectors.hex": vector_lines(n_bins, table),
         "fit_tables.hex": fit_table_lines(),
     }

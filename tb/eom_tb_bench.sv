@@ -1446,6 +1446,199 @@ package eom_tb_bench;
       wait_ready();
     endtask
 
+    // Corner cases of the lane window and counters, each checked where the
+    // specification fixes the outcome exactly.
+    static task test_lane();
+      set_clocks();
+      power_up();
+      lane_carries(2);
+      lane_start_passed();
+      lane_overflow_and_gaps();
+      for (int lane = 1; lane < N_LANES; lane++) align_tag(lane, 0);
+    endtask
+
+    // Check the flags of a held sweep, then cut its fit short with a core
+    // reset.
+    static task cut_sweep();
+      logic [31:0] status;
+      bit flagged;
+      flagged = 1'b0;
+      for (int lane = 0; lane < N_LANES; lane++) flagged |= phase_set[0][lane] && phase_flags[0][lane] != 0;
+      status_read(status);
+      if (status[STATUS_FAULT] !== flagged) begin
+        report_error($sformatf("STATUS.FAULT %b after windows with flags %0d", status[STATUS_FAULT], flagged));
+      end
+      check_lane_flags();
+      pulse_core_reset();
+      wait_ready();
+    endtask
+
+    // One window over the carry table: every bin of every pattern past two
+    // carries of its low three bits, then a bin of pattern 12 and one of
+    // pattern 3 past 4,096 hits each. The pattern-12 row flags first and is
+    // served, so the pattern-3 row flags below the last grant and the arbiter
+    // has to wrap to reach it.
+    static task lane_carries(input int lane);
+      longint fewest;
+      longint total;
+      int hot [2][2];
+      load_table("tests/cases/carry_words.hex");
+      set_stimulus(seed, PROFILE_TABLE, 0);
+
+      // check the table before it is used
+      hot = '{'{3, N_BINS / 2}, '{12, N_BINS - 3}};
+      set_table_base(lane, 0);
+      clear_expected(lane);
+      total = add_window(lane, 0, table_length());
+      fewest = expected[lane][0][0];
+      for (int row = 0; row < ROWS; row++) begin
+        for (int j = 0; j < BINS_PER_ROW; j++) begin
+          if (expected[lane][row][j] < fewest) fewest = expected[lane][row][j];
+        end
+      end
+      progress($sformatf("carry table: %0d words, at least %0d hits in every bin, %0d and %0d in rows %0d and %0d", total, fewest,
+                         expected[lane][row_of(hot[0][0], hot[0][1])][hot[0][1] % BINS_PER_ROW],
+                         expected[lane][row_of(hot[1][0], hot[1][1])][hot[1][1] % BINS_PER_ROW], row_of(hot[0][0], hot[0][1]),
+                         row_of(hot[1][0], hot[1][1])));
+      if (fewest < 16) report_error("the carry table leaves a bin below 16 hits");
+      for (int h = 0; h < 2; h++) begin
+        if (expected[lane][row_of(hot[h][0], hot[h][1])][hot[h][1] % BINS_PER_ROW] <= 4096) begin
+          report_error($sformatf("the carry table leaves bin %0d of pattern %0d at 4,096 hits or fewer", hot[h][1], hot[h][0]));
+        end
+      end
+
+      plan_sweep(0, 1, table_length(), 8'h01 << lane, 1'b1, 8'h01 << lane);
+      phase_table[0] = 8'h01 << lane;
+      sweep_no_fit = 1'b1;
+      run_sweep();
+      cut_sweep();
+      set_stimulus(seed, PROFILE_EYE, 0);
+    endtask
+
+    // Tags that pass the start while the window is armed. Every lane is
+    // armed with its tag held 40 short of the start, which lies on a multiple
+    // of 64 so that the low bits of each distance borrow. Each lane's tag
+    // then moves to the start plus an offset for 8 slots, and back to 3 short
+    // of the start, from where it runs on. An offset of 1 to 2^15 passes the
+    // start and must end the window with the missed-start flag. Any other
+    // offset must leave the window armed, to count from the slot that
+    // carries the start tag with no flag.
+    localparam int PASSED_OFFSET [N_LANES] = '{1, -1, 32, -32, 33, 32768, -32767, 2};
+    localparam int PASSED_READ = 6;
+
+    static task lane_start_passed();
+      logic [15:0] start;
+      int latest;
+      int offset;
+      plan_sweep(1, 1, 128, 8'hFF, 1'b1, 8'h01 << PASSED_READ);
+      latest = $urandom_range(N_LANES - 1, 0);
+      start = 16'($urandom()) & 16'hFFC0;
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        hold_tag(lane, 16'(start - 16'(sweep_settle)) - (lane == latest ? 16'd0 : 16'($urandom_range(12, 1))));
+        jump_tag[lane] = start - 16'd40;
+        jump_pending[lane] = 1'b1;
+        offset = PASSED_OFFSET[lane];
+        if (offset >= 1 && offset <= 32768) expect_flags(0, lane, 6'h01);
+      end
+      progress($sformatf("start passed while armed: tags held, lane %0d latest, start tag 0x%04h", latest, start));
+      start_sweep();
+      take_phase(0);
+      if (phase_start[0] !== start) report_error($sformatf("start tag 0x%04h expected, the bench found 0x%04h", start, phase_start[0]));
+
+      // Move the tags well after the arm.
+      #(400.0);
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        if (jump_pending[lane]) report_error($sformatf("lane %0d: no phase_load to move its held tag", lane));
+        hold_tag(lane, start + 16'(PASSED_OFFSET[lane]));
+      end
+      #(10.0);
+      for (int lane = 0; lane < N_LANES; lane++) hold_tag(lane, start - 16'd3);
+      #(10.0);
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        phase_first_slot[0][lane] = lane_slot[lane] + 3;
+        release_tag(lane);
+      end
+      expect_phase(0);
+      report_phase(0);
+      check_held(0);
+      cut_sweep();
+      progress($sformatf("start passed while armed: offsets %0d %0d %0d %0d %0d %0d %0d %0d from the start tag", PASSED_OFFSET[0],
+                         PASSED_OFFSET[1], PASSED_OFFSET[2], PASSED_OFFSET[3], PASSED_OFFSET[4], PASSED_OFFSET[5],
+                         PASSED_OFFSET[6], PASSED_OFFSET[7]));
+    endtask
+
+    // An overflow before the start slot and gaps in the slots around the
+    // time-out, with TIMEOUT at 301 core cycles. The core clock runs at 5 ns
+    // for 40 words of lane 1, so every lane's buffer fills and drops words
+    // while its window is armed. Drops can go on for half a slow cycle and
+    // the writer's 6.6 ns view of a read after the core clock is back, about
+    // 10 ns in all, and each lane's start slot comes 12 to 15 words (14 ns or
+    // more) later. The overflow flag must be set, and every count must be
+    // exact. Lane 3 then stops its rx clock for 40 core cycles less than the
+    // time-out and must count on, and lane 6 for 40 more and must end with
+    // the no-slot flag.
+    localparam int OVERFLOW_LANES [4] = '{1, 3, 5, 6};
+    localparam int OVERFLOW_MARGIN [4] = '{12, 13, 14, 15};
+    localparam int OVERFLOW_WORDS = 40;
+    localparam real OVERFLOW_CORE_NS = 5.0;
+    localparam int GAP_TIMEOUT = 301;
+
+    static task lane_overflow_and_gaps();
+      int lane;
+      sweep_settle = 120;
+      sweep_timeout = GAP_TIMEOUT;
+      plan_sweep(2, 1, 256, 8'h6A, 1'b1, 8'h0A);
+      sweep_no_fit = 1'b1;
+      foreach (OVERFLOW_LANES[i]) begin
+        lane = OVERFLOW_LANES[i];
+        tag_shift[lane] += tag_of(1, lane_slot[1]) - tag_of(lane, lane_slot[lane]) - 16'(OVERFLOW_MARGIN[i] - OVERFLOW_MARGIN[0]);
+        expect_flags(0, lane, lane == 6 ? 6'h0C : 6'h04);
+        phase_exact[0][lane] = (lane != 6);
+      end
+      fork
+        run_sweep();
+        begin
+          wait_taken(0);
+          fork
+            overflow_before_start();
+            slot_gap(3, GAP_TIMEOUT - 40);
+            slot_gap(6, GAP_TIMEOUT + 40);
+          join
+        end
+      join
+      cut_sweep();
+      sweep_settle = 64;
+      sweep_timeout = 1024;
+    endtask
+
+    // The design's pointer checks assume the clock ratio, which an overflow
+    // needs broken, so they rest until the core clock is back.
+    static task overflow_before_start();
+      real nominal;
+      longint first;
+      first = phase_first_slot[0][OVERFLOW_LANES[0]];
+      wait_slot(OVERFLOW_LANES[0], first - OVERFLOW_MARGIN[0] - OVERFLOW_WORDS);
+      assertions_wanted = 1'b0;
+      nominal = core_period;
+      core_period = OVERFLOW_CORE_NS;
+      wait_slot(OVERFLOW_LANES[0], first - OVERFLOW_MARGIN[0]);
+      core_period = nominal;
+      foreach (OVERFLOW_LANES[i]) begin
+        progress($sformatf("lane %0d: core clock back %0d words before the start slot", OVERFLOW_LANES[i],
+                           phase_first_slot[0][OVERFLOW_LANES[i]] - lane_slot[OVERFLOW_LANES[i]]));
+      end
+      #(50.0);
+      assertions_wanted = 1'b1;
+    endtask
+
+    static task slot_gap(input int lane, input int cycles);
+      wait_slot(lane, phase_first_slot[0][lane] + 100);
+      rx_stopped[lane] = 1'b1;
+      #(real'(cycles) * core_period);
+      rx_stopped[lane] = 1'b0;
+      progress($sformatf("lane %0d: rx clock stopped for %0d core cycles in mid-dwell", lane, cycles));
+    endtask
+
     // Core resets at steps of a fraction of a core cycle across APB transfers
     // at the 5 ns period, from 6 ns before the setup phase on: a read of
     // SETTLE_WORDS alone, and a write of it followed at once by a read. Each
@@ -1761,6 +1954,7 @@ package eom_tb_bench;
         "banks": test_banks();
         "arm": test_arm();
         "crossing": test_crossing();
+        "lane": test_lane();
         default: report_error($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
