@@ -552,8 +552,9 @@ def main():
     lane_master = targets.get("lane_chains", {}).get("master")
     chains = []
     through_lanes = []
-    # Find the next chain element behind a net, through buffers and lockup
-    # latches, since a flop's QN also feeds its functional loads and their buffers
+    # Find the next chain element behind a net, through buffers, inverters
+    # and lockup latches, since a flop's QN also feeds its functional loads
+    # and their buffers, and timing repair puts inverter pairs into links
     def chain_steps(start):
         found, frontier, visited = [], [start], set()
         while frontier:
@@ -566,7 +567,7 @@ def main():
                 master = components.get(inst, {}).get("master", "")
                 if pin == "SI" or (lane_master and master == lane_master and pin.startswith("scan_in")):
                     found.append((inst, pin))
-                elif pin == "A" and BUFFER_PATTERN.match(master) and pin_net.get((inst, "Y")):
+                elif pin == "A" and (BUFFER_PATTERN.match(master) or INVERTER_PATTERN.match(master)) and pin_net.get((inst, "Y")):
                     frontier.append(pin_net[(inst, "Y")])
                 elif pin == "D" and LOCKUP_PATTERN.match(master) and pin_net.get((inst, "Q")):
                     frontier.append(pin_net[(inst, "Q")])
