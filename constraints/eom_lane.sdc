@@ -72,9 +72,18 @@ set_output_delay {*}[at_mean_arrival $core_clock] -max $core_budget $top_outputs
 set_output_delay {*}[at_mean_arrival $core_clock] -min 0 $top_outputs
 
 # Scan port
-# In functional mode the scan clock and inputs are held idle.
+# In functional mode the scan clock and inputs are held idle. The scan
+# outputs then show the last flip-flop of each chain, which the top reads
+# only in shift mode, so they get the budget of the other outputs of their
+# chain's clock: chains 0 to 3 run on core_clk and chain 4 on rx_clk.
 if {$mode ne "shift"} {
     set_case_analysis 0 [get_ports {scan_clk scan_in[*]}]
+    set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+    set_output_delay {*}[at_mean_arrival $core_clock] -max $core_budget $core_scan_outputs
+    set_output_delay {*}[at_mean_arrival $core_clock] -min 0 $core_scan_outputs
+    set rx_scan_output [get_ports {scan_out[4]}]
+    set_output_delay {*}[at_mean_arrival $rx_clock] -max 540 $rx_scan_output
+    set_output_delay {*}[at_mean_arrival $rx_clock] -min 0 $rx_scan_output
 }
 if {$mode eq "shift"} {
     set_input_delay {*}[at_mean_arrival scan_clk] -max 5000 [get_ports {scan_in[*]}]

@@ -4,7 +4,8 @@ design = "designs/eom_lane.json"
 
 [files]
 synth = "build/eom_lane/synth.v"
-def = "build/eom_lane/placed.def"
+def = "build/eom_lane/final.def"
+gds = "build/eom_lane/final.gds"
 
 [[mode]]
 name = "func"
@@ -55,6 +56,22 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
+# In func mode each chain's last flip-flop drives its scan output, with the
+# budget of the other outputs of that chain's clock
+[[timing.port]]
+name = "scan_out[4]"
+modes = ["func"]
+output_ns = [0.0, 0.54]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.3545]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -71,6 +88,13 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.v"]
+
+# Bits that the RTL never reads
+[[allow]]
+what = "unread_input"
+names = ["mon_sample[0]", "mon_sample[1]", "mon_sample[2]", "mon_sample[8]", "mon_sample[9]", "mon_sample[10]",
+    "mon_sample[16]", "mon_sample[17]", "mon_sample[18]", "mon_sample[24]", "mon_sample[25]", "mon_sample[26]"]
+reason = "a sample selects one of the N_BINS = 32 bins by ((sample ^ 0x80) * 32) >> 8, its five upper bits, so bits 2:0 of each of the four samples are never read"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
