@@ -234,3 +234,20 @@ reset-bad-%: $(sim_cells)
 	@mkdir -p $(SIM)/reset_bad_$*
 	@$(PYTHON) tests/cases/drop_reset.py --port $(sim_bad_port_$*) $(call sim_netlist,$*) $(SIM)/reset_bad_$*/netlist.v
 	@$(call simulate_bad,$(reset_bench_$*),$(call sim_files,$*,$(SIM)/reset_bad_$*/netlist.v) tests/reset/$(reset_bench_$*).sv,tests/reset,$(SIM)/reset_bad_$*/sim.log,$(netlist_sim_options))
+
+# Whole sign-off from a clean checkout: both levels to GDS, the command on
+# each level in turn (the top's levels check reads the lane's run), then the
+# own checks of the final layouts. Each part runs even if one before it
+# fails, and the target fails if any did.
+.PHONY: signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory gds-eom_lane views-eom_lane || exit 1; \
+	signoff run signoff/eom_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eom_lane || status=1; \
+	$(MAKE) --no-print-directory gds-elara_eom || exit 1; \
+	signoff run signoff/elara_eom.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/elara_eom || status=1; \
+	for target in check-scan check-reset measure-eom_lane measure-elara_eom flat-timing; do \
+		$(MAKE) --no-print-directory SIM_STAGE=final $$target || status=1; \
+	done; \
+	exit $$status

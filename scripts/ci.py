@@ -18,7 +18,10 @@ TRACKS = {
     ],
     "layout": [
         ("flow to placement, lane", "place-eom_lane"),
-        ("flow to placement, top", "place-elara_eom"),
+        ("lane clock trees, routing and ECO", "eco-eom_lane"),
+        ("lane GDS", "gds-eom_lane"),
+        ("lane views for the top", "views-eom_lane"),
+        ("flow to placement, top, on the lane's views", "place-elara_eom"),
         ("early sign-off, lane", "check-early-eom_lane"),
         ("early sign-off, top", "check-early-elara_eom"),
         ("floorplan and scan targets", "check-floorplan"),
