@@ -103,7 +103,7 @@ if {$mode eq "shift"} {
 # Each raw reset enters only the first stages of synchronizers, here or in
 # the lanes, so it gets a 600 ps bound and no hold check. The input delays
 # only give the ports a clock, and the bound replaces the cycle. In shift
-# mode the resets are held steady like the scan inputs and get their budget.
+# mode the resets get the scan inputs' budget.
 set reset_delay 0
 if {$mode eq "shift"} {
     set reset_delay 5000
@@ -120,6 +120,12 @@ set reset_ports [get_ports {core_rst_n apb_presetn rx_rst_n*}]
 # Bound each raw reset to the first stages of its synchronizers, with no hold check
 set_max_delay 600 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+# The tester holds every raw reset released while it shifts. Left free, a
+# reset would be timed in shift from its 5 ns budget against the 600 ps
+# bound, which no layout meets.
+if {$mode eq "shift"} {
+    set_case_analysis 1 $reset_ports
+}
 
 # In shift mode both ends of every crossing below run on scan_clk, and
 # scan_en holds each scan flip-flop on its scan input, so the data paths that

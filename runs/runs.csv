@@ -18,3 +18,27 @@ eom_lane-place-8,eom_lane,placement,34.9,0.0,-6.4,,,6252.4,eom_lane-place-guides
 elara_eom-place-3,elara_eom,placement,-39.3,-151.9,-5.6,,,121518.6,elara_eom_placed.rst
 elara_eom-function-1,elara_eom,function checks,,,,,,,elara_eom-function.rst
 elara_eom-function-2,elara_eom,function checks,,,,,,,elara_eom-function.rst
+eom_lane-clock-1,eom_lane,clock tree,0.4,0.0,-215.6,,,6427.7,eom_lane-clock-tree.rst
+eom_lane-clock-2,eom_lane,clock tree,26.6,0.0,10.2,,,6416.2,eom_lane-clock-tree.rst
+eom_lane-route-1,eom_lane,routing,19.2,0.0,17.5,1,0,6470.0,eom_lane-route.rst
+eom_lane-signoff-1,eom_lane,sign-off (eom_lane-route-1),25.4,0.0,16.9,,0,6426.0,eom_lane-signoff.rst
+eom_lane-clock-3,eom_lane,clock tree,22.9,0.0,12.2,,,6422.7,eom_lane-clock-tree.rst
+eom_lane-route-2,eom_lane,routing,32.1,0.0,6.2,5,0,6460.6,eom_lane-route.rst
+eom_lane-eco-1,eom_lane,ECO,31.4,0.0,15.7,,0,6499.5,eom_lane-route.rst
+eom_lane-signoff-2,eom_lane,sign-off slack (eom_lane-eco-1),35.7,0.0,14.7,,,,eom_lane-signoff.rst
+eom_lane-signoff-3,eom_lane,sign-off (eom_lane-eco-1),35.7,0.0,14.7,,0,6455.5,eom_lane-signoff.rst
+eom_lane-clock-4,eom_lane,clock tree,18.4,0.0,12.2,,,6423.4,eom_lane-clock-tree.rst
+eom_lane-route-3,eom_lane,routing,30.9,0.0,14.0,0,0,6480.1,eom_lane-route.rst
+eom_lane-eco-2,eom_lane,ECO,30.9,0.0,14.5,,0,6519.0,eom_lane-route.rst
+eom_lane-signoff-4,eom_lane,sign-off slack and gates (eom_lane-eco-2),34.4,0.0,12.5,,,,eom_lane-signoff.rst
+elara_eom-clock-1,elara_eom,clock trees (placed lane views),2.1,0.0,10.5,,,121721.8,elara_eom_routed.rst
+elara_eom-route-1,elara_eom,global route repaired (placed lane views),-83.2,-1591.0,10.2,0,91,123757.0,elara_eom_routed.rst
+elara_eom-route-2,elara_eom,global route repaired (placed lane views),-4.5,-6.9,-9.9,0,0,124104.5,elara_eom_routed.rst
+elara_eom-clock-2,elara_eom,clock trees,2.1,0.0,11.3,,,121882.6,elara_eom_routed.rst
+elara_eom-route-3,elara_eom,routed (extracted),-41.1,-96.3,-31.4,0,0,123875.7,elara_eom_routed.rst
+elara_eom-eco-1,elara_eom,ECO (extracted),-41.3,-96.5,10.0,,0,,elara_eom_routed.rst
+elara_eom-signoff-1,elara_eom,sign-off on elara_eom-eco-1,-68.7,-81.9,-6.1,,,,elara_eom_routed.rst
+elara_eom-eco-2,elara_eom,ECO with balance (extracted),0.5,0.0,14.9,,0,,elara_eom_routed.rst
+eom_lane-signoff-5,eom_lane,sign-off (eom_lane-eco-2),34.4,0.0,12.5,,0,6475.0,eom_lane-signoff.rst
+eom_lane-signoff-6,eom_lane,sign-off constraints (eom_lane-eco-2),,,,,,,eom_lane-signoff.rst
+eom_lane-signoff-7,eom_lane,sign-off (eom_lane-eco-2),34.4,0.0,12.5,,0,6475.0,eom_lane-signoff.rst

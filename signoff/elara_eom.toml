@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/top_flow/synth.v"
-def = "build/top_flow/placed.def"
+def = "build/top_flow/final.def"
+gds = "build/top_flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -73,10 +74,48 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.v"]
 
+# The lane's hand-off views, as the top's flow copies them, and its layout
 [[macro]]
 name = "eom_lane"
 lef = "build/top_flow/lane/eom_lane.lef"
+gds = "build/eom_lane/final.gds"
 lib = { slow = "build/top_flow/lane/eom_lane_slow.lib", typical = "build/top_flow/lane/eom_lane_typical.lib", fast = "build/top_flow/lane/eom_lane_fast.lib" }
+
+# Crossings of the APB half and the raw resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_toggle", "u_apb_core.acknowledge_toggle", "u_regs.irq"]
+reason = "request and acknowledge toggles of the APB crossing and the interrupt, each into a three-stage eom_sync on the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn", "core_rst_n"]
+to = ["u_apb_reset.u_sync.stage", "u_core_reset.u_sync.stage"]
+modes = ["func"]
+reason = "raw asynchronous resets, each sampled by an eom_reset_sync on its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_core.half_rst", "u_apb_reset.tree"]
+reason = "each half of the APB crossing holds the other in reset through a three-stage eom_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*"]
+to = ["u_lane[*].core_rst_n", "u_lane[*].rx_rst_n"]
+modes = ["func"]
+reason = "the raw resets go straight to each lane, which samples them in its own eom_reset_sync on both of its clocks and whose run judges those crossings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata", "u_regs.response_data"]
+reason = "request fields held from the request toggle to the acknowledge, and the response held until the next request, each read only after the synchronized toggle shows it"
+
+# APB bits that the RTL never reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-addressed, so the completer decodes apb_paddr[15:2] only, and the widest register, DWELL_WORDS, takes 29 bits, so no register is written from apb_pwdata[31:29]"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

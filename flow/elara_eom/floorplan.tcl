@@ -61,9 +61,12 @@ foreach entry $lanes {
 # Each bank pair faces its pins across one channel, which takes the pair's
 # hold buffers and the wiring to its read-modify-write unit. Pairs stand back
 # to back, the result table faces the arm's west channel, and the last bank
-# ends at the PLL side of the arm.
+# ends at the PLL side of the arm. Macros that stand back to back keep two
+# sites apart, since their obstructions reach their edges on M1 to M4 and
+# the router counts a narrower gap as a spacing violation.
 set arm_width [expr {$notch_x - 2 * $edge}]
-set memory_channel [snap_down [expr {($arm_width - $table_width - 16 * $bank_width - 17 * 0.054) / 9.0}] 0.054]
+set macro_gap 0.108
+set memory_channel [snap_down [expr {($arm_width - $table_width - 16 * $bank_width - 17 * 0.054 - 8 * $macro_gap) / 9.0}] 0.054]
 set memory_y [snap_down [expr {$die_height - $edge - $bank_height}] 0.048]
 puts "floorplan: memory row at y = $memory_y, pin channels $memory_channel um"
 set x [expr {$edge + $memory_channel}]
@@ -75,6 +78,7 @@ foreach entry $banks {
     lassign $index lane bank
     if {$bank == 0} {
         set orientation MY
+        set x [expr {$x + $macro_gap}]
         dict set pair_box $lane [list [snap_up $x 0.054] $memory_y]
     } else {
         set orientation R0
@@ -175,8 +179,11 @@ foreach port [get_ports $west] {
         lappend open_ports [get_name $port]
     }
 }
+# Keep them on M4, five tracks apart: on M6 they met the ends of the supply
+# straps at the edge, and two tracks apart the router could not reach them
+# without spacing violations.
 set_io_pin_constraint -pin_names $open_ports -region left:$west_low-$west_high
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 5 -min_distance_in_tracks
 puts "floorplan: [check_port_side $west west] ports on the west edge, [check_port_side $south south] on the south edge"
 foreach port [$top getBTerms] {
     if {[$port getFirstPinPlacementStatus] eq "NONE"} {

@@ -17,6 +17,28 @@ repair_design
 # Buffer the ports that case analysis holds (scan_en and scan_mode), whose
 # loads plain repair leaves whole; the layout tool's hook does it.
 run_hook repair_held_ports
+
+# Rebuild the raw core reset as one repeater above each lane's pin
+# Buffered by the placer, core_rst_n ran on the lower metals in 50 um hops of
+# about 34 ps and reached lane 7 after its 600 ps bound. LVT repeaters one lane
+# pitch apart, on double-width M6 and M7, take fewer and faster hops, and are
+# kept out of repair.
+set top [ord::get_db_block]
+set reset_net [$top findNet core_rst_n]
+set reset_buffers [lmap inst [repeater_tree $reset_net] {$inst getName}]
+if {[llength $reset_buffers]} {
+    remove_buffers $reset_buffers
+}
+set lanes [indexed_instances eom_lane {u_lane\\?\[([0-9]+)\\?\]}]
+set reset_y [expr {[microns [[[lindex $lanes 0 1] getBBox] yMax]] + 1.5}]
+lassign [chain_over_lanes $reset_net $lanes core_rst_n BUFx16f_ASAP7_75t_L reset_repeater $reset_y] repeaters reset_nets
+set_dont_touch [concat $repeaters $reset_nets]
+create_ndr -name double_reset -width *2 -spacing *2
+foreach net $reset_nets {
+    assign_ndr -ndr double_reset -net $net
+}
+call_hook net_layers $reset_nets M6-M7
+puts "reset: [llength $reset_buffers] placer buffers replaced by [llength $lanes] repeaters at y = $reset_y"
 detailed_placement
 improve_placement
 estimate_parasitics -placement

@@ -7,6 +7,8 @@ if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }
 source flow/elara_eom/query.tcl
+source flow/elara_eom/repeaters.tcl
+source flow/elara_eom/figures.tcl
 
 set block elara_eom
 set build_dir build/top_flow
