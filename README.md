@@ -8,54 +8,85 @@ in Q-scale, and keeps bathtub contours of the three eyes at four BERs in a
 table that you read over APB. The top `elara_eom` places eight copies of one
 hardened lane partition `eom_lane` and 17 SRAM macros.
 
-![elara_eom after placement](doc/images/elara_eom_placed.png)
+![the routed lane eom_lane](doc/images/eom_lane_routed.png)
 
 ## Status
 
 The RTL of both levels is written at full size (`N_BINS` = 32, set from the
 lane's trial synthesis), with its specification in `doc/`, a bit-exact
 reference model, model-checked bank and read-modify-write protocols, and a
-self-checking testbench of eight runs that passes under `signoff`. Both
-levels are synthesized and placed on the designed floorplan: the lane at
-37,567 cells and the top's own logic at 38,329 cells, with eight lanes and
-17 memories on an L-shaped die. Nothing is routed yet, so the design is not
-signed off.
+self-checking testbench of twelve runs. Both levels are taken through scan
+stitching, clock trees, routing and an ECO to GDS: the lane at 37,987 cells,
+the top on the lane's hand-off views with eight lanes and 17 memories on an
+L-shaped die. The RTL is frozen at commit e8f32e5: a later change to `rtl/`
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
-Open, with figures in `signoff/pending`:
+Closed:
 
-- The raw `core_rst_n` reaches lane 7 in 639 ps against its 600 ps bound.
-- Hold is not yet repaired (there is no clock tree), and the scan chains are
-  swapped in but not stitched.
-- The bench's eight runs take 53 to 73 s together, over the 40 s aimed at.
-- The bench catches 24 of 30 mutants of the first draw (80%, against 85%);
-  the control draw passes (`runs/elara_eom-function.rst`).
-- The top's core_clk slack at placement is -26.5 ps, on the register read
-  multiplexer, within the placement goal but not yet met.
-- Clock trees, routing, GDS, views, IR drop and the whole sign-off run are
-  the next stage of the flow. Every target that needs them below is open.
+- The lane's whole sign-off run on its final layout passes every check but
+  two: setup +34.4 ps at SS and hold +12.5 ps at FF in both modes, DRC and
+  LVS clean, IR drop 0.19% against its 0.5% share, gate-level simulation of
+  both netlists, equivalence, crossings and power (`runs/eom_lane-signoff.rst`).
+- The bench passes with mutants at both levels (top 27 of 30 and 19 of 20;
+  lane 27 of 30 and 18 of 20, the lane's from a run with the same runs) and
+  coverage of 99.1% of lines and 98.2% of branches.
+- The raw `core_rst_n` reaches every lane inside its 600 ps bound on a
+  repeater chain on M6 and M7 (+258.6 ps at lane 7, routed and extracted,
+  `runs/elara_eom_reset.rst`).
+- The four cases of the plan's second review each ran on the design and
+  passed (`doc/design_review.rst`, S1 to S4).
+- Scan chains are stitched at both levels (lane 4 x 1,864 and 1,101; top
+  4 x 2,180 and 94), and a shift and a four-state reset simulation of the
+  final lane netlist pass.
 
-The figures below come from the runs recorded in `runs/` at commit
-dc2cda9 (placement), 16f7ac6 (early sign-off and the checks) and
-3d6aedd (function checks).
+Open, with figures in `signoff/pending` where a check has a key:
+
+- The top's whole sign-off run on its final layout has not finished, so
+  the top is not signed off and its figures below are the flow's own.
+- The top's core clock insertion is 767.5 ps against 650 ps (skew 60.4 ps
+  against 120 ps), after the ECO's balance on extracted wires: the lanes'
+  registers sit 707 to 730 ps from the port, because the router draws the
+  trunk's wide rule at the least width.
+- The lane's core_clk skew is 60.02 ps against 60 ps.
+- The lane's whole run has no record row yet (`runs/signoff.csv`).
+- Flat timing, the summed IR drop and the top's measurements wait for the
+  top's sign-off outputs.
+- The bench's twelve runs take about 80 to 120 s, three times the 40 s
+  aimed at.
+
+The figures below come from the runs recorded in `runs/` at commits
+8faf7fc (lane layout and sign-off), 77da24a (top layout), 7890f9e (bench,
+mutants and coverage) and 857fd45 (own measurements).
+
+## RTL freeze
+
+The RTL was frozen at commit e8f32e5, the last change to `rtl/`, once the
+whole bench (twelve runs, mutants at both levels, coverage), both levels'
+layouts and the lane's whole sign-off run had passed on it. The layout
+flows, constraints and the bench may still change.
 
 ## Targets and results
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +34.9 ps placed, ideal clock | `runs/eom_lane-place-guides.rst` |
-| core_clk setup at SS, 5% OCV, top | 709 ps, met at sign-off | -26.5 ps placed, ideal clock | `runs/elara_eom_placed.rst` |
-| rx_clk setup, lane | 1204.5 ps | +469.2 ps placed | `runs/eom_lane-place-guides.rst` |
-| Crossing and reset bounds | 600 ps | -39.3 ps on `core_rst_n` to lane 7; met elsewhere | `signoff/pending` |
-| Hold at FF | met at sign-off | open: -6.4 ps (lane), -5.6 ps (top) before repair, ideal clocks | `signoff/pending` |
+| core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +34.4 ps, sign-off on the final layout | `runs/eom_lane-signoff.rst` |
+| Hold at FF, lane | met at sign-off | +12.5 ps, sign-off, both modes | `runs/eom_lane-signoff.rst` |
+| core_clk setup and hold, top | met at sign-off | +0.5 ps and +14.9 ps in the flow's extracted timing after the ECO; no sign-off yet | `runs/elara_eom_routed.rst` |
+| Crossing and reset bounds | 600 ps | met; raw reset to lane 7 +258.6 ps | `runs/elara_eom_reset.rst` |
 | Throughput | 4 hits a lane word | 4.0 (bench workload run) | `signoff run --only bench` |
 | Hits lost or duplicated with 8 words of skew and the ppm spread | none | none, every bin of every lane (bench run `test=accept`) | `doc/verification.rst` |
-| Lane size | about 36,000 instances | 37,567 cells at `N_BINS` = 32 | `runs/eom_lane-synth-nbins.rst` |
-| Partition utilization | 62% after routing | 58.7% placed | `runs/eom_lane-place-guides.rst` |
-| Top channels | at most 10 um | 8.2 um between lanes, 8.6 um under the PLL | `make check-floorplan` |
-| SLVT share | at most 35% of cells | 8.9% (lane), 10.7% (top), placed | `make check-floorplan` |
-| Spilled carry written | within 8 core cycles | 3 in the lane plus 4 in the top (5 for lanes 5 to 7), unit runs | `doc/lane.rst`, `doc/top.rst` |
-| Static IR drop, top share | 2.5% | 1.03% VDD, 1.31% VSS, estimate from the layout tool's solver at planned powers, on an earlier placement | `runs/elara_eom_placed.rst` |
-| core_clk insertion and skew, rx_clk insertion and skew, Gray bit skew, static IR drop at sign-off | as specified | open: no clock tree or routing yet | |
+| Lane size | about 36,000 instances | 37,987 cells at `N_BINS` = 32 | lane sign-off figures |
+| Partition utilization | 62% after routing | 61.2% | `runs/eom_lane-signoff.rst` |
+| Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 313.1 ps, rx 246.7 ps, skew 60.02 ps | `runs/eom_lane-clock-tree.rst` |
+| Top core clock | insertion 650 ps, skew 120 ps | 767.5 ps, 60.4 ps (flow, extracted) | `runs/elara_eom_routed.rst` |
+| Gray pointer bit-to-bit skew | 200 ps | 18.6 ps write, 3.2 ps read (lane trial layout) | `make measure-eom_lane` |
+| Top channels | at most 10 um | 8.046 um between lanes, 8.100 um under the PLL | `make measure-elara_eom` |
+| SLVT share | at most 35% of cells | 13.4% (lane), 9.7% (top, clock stage) | `make measure-eom_lane` |
+| Spilled carry written | within 8 core cycles | 3 edges in the lane plus 4 in the top (5 for lanes 5 to 7), asserted in every bench run | `doc/lane.rst`, `doc/top.rst` |
+| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.19% (sign-off); top open | `runs/eom_lane-signoff.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | top 90% and 95%, lane 90% and 90% | `doc/verification.rst` |
+| Coverage | 90% of lines and branches | 99.1% and 98.2% | `doc/verification.rst` |
 
 ## Using the repository
 
@@ -67,8 +98,11 @@ OpenROAD draw the pictures, and Verilator runs the bench under `signoff`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the function checks of both levels, the flow to placement at full size, the early sign-off, the layout and flow checks and equivalence. It ends with a line `N passed, N failed`. |
-| `make place-eom_lane`, `make place-elara_eom` | Synthesis, floorplan and placement of one level. Each stage reruns only when the content of its inputs changes. |
+| `make ci` | The test command, in two tracks side by side: the function checks (bench, coverage and the top's mutants) and the RTL reset simulation; and the lane to GDS and views, the top to placement on them, the early sign-off, the layout, flow and measurement checks, equivalence, and the bad inputs that must fail. It ends with a line `N passed, N failed`. |
+| `make signoff` | Both levels to GDS, the sign-off command whole on the lane and then the top, the scan shift and reset simulations of the final netlists, the own measurements and flat timing. |
+| `make measure-eom_lane`, `make measure-elara_eom`, `make flat-timing` | The own measurements of clock trees, Gray pointers, utilization, channels, SLVT share, summed IR drop and flat timing, from each level's sign-off outputs (`MEASURE_FROM=placed` or a later stage reads the flow's own). |
+| `make check-scan`, `make check-reset` | Scan shift and four-state reset simulations of both levels' netlists (`SIM_STAGE=final` for the final ones). |
+| `make place-LEVEL`, `clock-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `gds-LEVEL` | The flow of one level (`eom_lane` or `elara_eom`) up to that stage; `views-eom_lane` writes the lane's abstract and timing views. Each stage reruns only when the content of its inputs changes. |
 | `make check-eom_lane` | The floorplan and scan targets of the placed lane. |
 | `make model` | The protocol models (outside CI; needs the Debian package rumur). |
 
