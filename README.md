@@ -63,7 +63,8 @@ mutants and coverage) and 857fd45 (own measurements).
 
 The RTL was frozen at commit e8f32e5, the last change to `rtl/`, once the
 whole bench (twelve runs, mutants at both levels, coverage), both levels'
-layouts and the lane's whole sign-off run had passed on it. The layout
+layouts and the lane's whole sign-off run (open only on its record and on a
+mutant run with an older bench) had run on it. The layout
 flows, constraints and the bench may still change.
 
 ## Targets and results
