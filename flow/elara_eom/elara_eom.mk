@@ -55,7 +55,8 @@ $(elara_eom_LANE)/eom_lane.lef: $(elara_eom_LANE)/handoff.stamp
 endif
 
 # Synthesis
-$(elara_eom_BUILD)/synth.stamp: FORCE
+# The stamp reads the lane's timing view, so the view is made first.
+$(elara_eom_BUILD)/synth.stamp: $(elara_eom_LANE)/eom_lane_slow.lib FORCE
 	@$(call stamp,$(tool_versions),$(elara_eom_RTL) $(elara_eom_MACROS) tools/synth.tcl constraints/elara_eom.sdc)
 
 $(elara_eom_BUILD)/synth.v: $(elara_eom_BUILD)/synth.stamp $(elara_eom_LANE)/eom_lane_slow.lib
