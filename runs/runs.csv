@@ -42,3 +42,4 @@ elara_eom-eco-2,elara_eom,ECO with balance (extracted),0.5,0.0,14.9,,0,,elara_eo
 eom_lane-signoff-5,eom_lane,sign-off (eom_lane-eco-2),34.4,0.0,12.5,,0,6475.0,eom_lane-signoff.rst
 eom_lane-signoff-6,eom_lane,sign-off constraints (eom_lane-eco-2),,,,,,,eom_lane-signoff.rst
 eom_lane-signoff-7,eom_lane,sign-off (eom_lane-eco-2),34.4,0.0,12.5,,0,6475.0,eom_lane-signoff.rst
+eom_lane-signoff-8,eom_lane,whole sign-off with record (eom_lane-eco-2),34.4,0.0,12.5,,0,6475.0,eom_lane-signoff-whole.rst
