@@ -48,15 +48,29 @@ views, and read at global route.
      - +43.3 ps
 
 With the lane's hand-off views, whose setup at ``core_rst_n`` counts the
-lane's own clock tree, the routed and extracted top reads::
+lane's own clock tree, the final layout reads at sign-off (func, SS)::
 
-    u_lane\[6\]/core_rst_n arrival_ps 390.5 slack_ps 302.2
-    u_lane\[7\]/core_rst_n arrival_ps 440.1 slack_ps 258.6
+    0.4831   data arrival time
+    0.1649   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Final layout
+     - Arrival at lane 7
+     - Slack
+   * - Layout tool, extracted
+     - 478.9 ps
+     - +169.1 ps
+   * - Sign-off
+     - 483.1 ps
+     - +164.9 ps
 
 Not checked
 -----------
 
 The router draws the wide rule at the least width on M6 and M7, whose width
 tables have no double width (DRT-9973), so the routed chain is single-width
-metal and the figures above for the routed top are for that metal. The
+metal, and the figures for the final layout are for that metal. The
 bound counts from the port, with no allowance for the chip's wiring to it.

@@ -43,3 +43,7 @@ eom_lane-signoff-5,eom_lane,sign-off (eom_lane-eco-2),34.4,0.0,12.5,,0,6475.0,eo
 eom_lane-signoff-6,eom_lane,sign-off constraints (eom_lane-eco-2),,,,,,,eom_lane-signoff.rst
 eom_lane-signoff-7,eom_lane,sign-off (eom_lane-eco-2),34.4,0.0,12.5,,0,6475.0,eom_lane-signoff.rst
 eom_lane-signoff-8,eom_lane,whole sign-off with record (eom_lane-eco-2),34.4,0.0,12.5,,0,6475.0,eom_lane-signoff-whole.rst
+elara_eom-clock-3,elara_eom,clock trees,0.2,0.0,16.3,,,121997.3,elara_eom_routed.rst
+elara_eom-route-4,elara_eom,routed (extracted),-38.4,-2179.0,-11.4,0,0,124379.9,elara_eom_routed.rst
+elara_eom-eco-3,elara_eom,final after ECO (extracted),23.2,0.0,25.0,,0,124462.0,elara_eom_routed.rst
+elara_eom-signoff-2,elara_eom,sign-off on elara_eom-eco-3 (timing and layout checks),9.4,0.0,15.0,,,,elara_eom_routed.rst

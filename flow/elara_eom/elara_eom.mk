@@ -137,7 +137,7 @@ doc/images/elara_eom_placed.png: $(elara_eom_BUILD)/placed.def flow/elara_eom/pi
 doc/images/elara_eom_routed.png: $(elara_eom_BUILD)/final.def flow/elara_eom/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LANE_LEF=$(elara_eom_LANE)/eom_lane.lef PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=700 \
-		openroad -no_splash -no_init -exit flow/elara_eom/picture.tcl > $(elara_eom_BUILD)/picture_routed.log 2>&1
+		PICTURE_ROUTES=1 openroad -no_splash -no_init -exit flow/elara_eom/picture.tcl > $(elara_eom_BUILD)/picture_routed.log 2>&1
 
 # Floorplan and grid with stub views, before the lane abstract and the top netlist exist
 $(elara_eom_STUB)/eom_lane.lef $(elara_eom_STUB)/elara_eom.v: scripts/top_stub_views.py

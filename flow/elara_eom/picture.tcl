@@ -15,5 +15,10 @@ set options {}
 foreach control {{Nets/Power} {Nets/Ground} {Instances/Physical/Endcap} {Misc/Instances/Pins}} {
     lappend options -display_option [list $control false]
 }
-lappend options -display_option {{Heat Maps/Placement Density} true}
+# Show the density of the placement, or the routed wires
+if {[info exists ::env(PICTURE_ROUTES)]} {
+    lappend options -display_option {{Nets/Signal} true} -display_option {{Nets/Clock} true}
+} else {
+    lappend options -display_option {{Heat Maps/Placement Density} true}
+}
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
