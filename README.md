@@ -45,8 +45,12 @@ Closed:
 
 Open, with figures in `signoff/pending` where a check has a key:
 
-- The top's whole sign-off run on its final layout has not finished, so
-  the top is not signed off and its figures below are the flow's own.
+- The top is not signed off. Its whole run judged an earlier layout; on
+  the final layout a partial run passed slack (+9.4 ps setup, +15.0 ps
+  hold), clocks, equivalence, LVS, crossings and structure, and failed port
+  buffers on the 528 south ports, power and IR drop (the workload run clocks
+  APB at 0.3 ns, not 5 ns), the scan outputs' func-mode budget and the
+  lanes' levels check (`runs/elara_eom_routed.rst`, `signoff/pending`).
 - The top's core clock insertion is 767.5 ps against 650 ps (skew 60.4 ps
   against 120 ps), after the ECO's balance on extracted wires: the lanes'
   registers sit 707 to 730 ps from the port, because the router draws the
