@@ -122,3 +122,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# Power is judged on the sustained workload: the accept run with every lane
+# counting at its full word rate, over the dwell that the run reports. The APB
+# clock keeps the 5 ns of func mode through the whole run (+apb_ns=5), where
+# the bench's own runs read the histograms with a faster APB clock.
+[power]
+workload = "test=accept +workload +seed=1 +apb_ns=5"
+from_ns = "dwell_start_ns"
+to_ns = "dwell_end_ns"

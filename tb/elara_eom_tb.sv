@@ -150,9 +150,14 @@ module elara_eom_tb;
 
   // APB requester
 
+  // The APB period in use: the bench's, but never below +apb_ns.
+  function automatic realtime apb_now();
+    return (apb_period < apb_floor) ? apb_floor : apb_period;
+  endfunction
+
   // Inputs change a fifth of a period after each edge, 1 ns at 5 ns.
   function automatic realtime drive_delay();
-    return apb_period / 5.0;
+    return apb_now() / 5.0;
   endfunction
   localparam int APB_WAIT_LIMIT = 400;
 
@@ -318,7 +323,7 @@ module elara_eom_tb;
     wait (clocks_ready);
     edge_time = 0.13;
     forever begin
-      edge_time += apb_period / 2.0;
+      edge_time += apb_now() / 2.0;
       #(edge_time - $realtime);
       apb_clk = ~apb_clk;
     end
@@ -387,6 +392,7 @@ module elara_eom_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "accept";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("apb_ns=%f", apb_floor)) apb_floor = 0.0;
     watchdog_ns = 2.0e5;
     void'($urandom(seed));
     bench::run();

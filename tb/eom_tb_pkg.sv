@@ -106,6 +106,9 @@ package eom_tb_pkg;
   int unsigned seed;
   real core_period;
   real apb_period;
+  // +apb_ns=N: the APB clock never runs faster than N ns (the power workload
+  // keeps the 5 ns that func mode signs off, histogram reads included)
+  real apb_floor;
   real scan_period;
   realtime watchdog_ns;
 
