@@ -48,23 +48,33 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	$(LAYOUT_PYTHON) scripts/merge_gds.py --def $(BUILD)/$*/final.def --lyt $(kit_lyt) \
 		--lef $(kit_lef) $($*_MACRO_LEF) --gds $(kit_gds) $($*_MACRO_GDS) --out $@ > $(BUILD)/$*/gds.log 2>&1
 
-# Timing views at each corner, each in a session of its own, and the
-# abstract, which the slow session writes
+# Timing views at each corner and mode, each in a session of its own, and
+# the abstract, which the slow func session writes. The shift view's scan
+# clock arcs join the func view, which the top reads in both of its modes.
 $(BUILD)/%/views.stamp: $(BUILD)/%/final.odb FORCE
 	@$(call stamp,$(tool_versions),$< $(BUILD)/$*/final.spef $(flow_library) constraints/$*.sdc \
 		$(call stage_scripts,$*,views.tcl))
 
-$(BUILD)/%/views/slow.lib $(BUILD)/%/views/abstract.lef: $(BUILD)/%/views.stamp
+$(BUILD)/%/views/slow_func.lib $(BUILD)/%/views/abstract.lef: $(BUILD)/%/views.stamp
 	mkdir -p $(BUILD)/$*/views
-	BUILD_DIR=$(BUILD)/$* VIEW_CORNER=slow $(call place_and_route,flow/$*/views.tcl,$(BUILD)/$*/views/slow.log)
+	BUILD_DIR=$(BUILD)/$* VIEW_CORNER=slow VIEW_MODE=func \
+		$(call place_and_route,flow/$*/views.tcl,$(BUILD)/$*/views/slow_func.log)
 
-$(BUILD)/%/views/typical.lib: $(BUILD)/%/views.stamp
-	mkdir -p $(BUILD)/$*/views
-	BUILD_DIR=$(BUILD)/$* VIEW_CORNER=typical $(call place_and_route,flow/$*/views.tcl,$(BUILD)/$*/views/typical.log)
+define corner_view
+$$(BUILD)/%/views/$(1)_$(2).lib: $$(BUILD)/%/views.stamp
+	mkdir -p $$(BUILD)/$$*/views
+	BUILD_DIR=$$(BUILD)/$$* VIEW_CORNER=$(1) VIEW_MODE=$(2) \
+		$$(call place_and_route,flow/$$*/views.tcl,$$(BUILD)/$$*/views/$(1)_$(2).log)
+endef
+$(foreach corner,typical fast,$(eval $(call corner_view,$(corner),func)))
+$(foreach corner,slow typical fast,$(eval $(call corner_view,$(corner),shift)))
 
-$(BUILD)/%/views/fast.lib: $(BUILD)/%/views.stamp
-	mkdir -p $(BUILD)/$*/views
-	BUILD_DIR=$(BUILD)/$* VIEW_CORNER=fast $(call place_and_route,flow/$*/views.tcl,$(BUILD)/$*/views/fast.log)
+define merged_view
+$$(BUILD)/%/views/$(1).lib: $$(BUILD)/%/views/$(1)_func.lib $$(BUILD)/%/views/$(1)_shift.lib scripts/merge_views.py
+	python3 scripts/merge_views.py --base $$(word 1,$$^) --extra $$(word 2,$$^) --clock scan_clk \
+		--library $$*_$(1) --out $$@
+endef
+$(foreach corner,slow typical fast,$(eval $(call merged_view,$(corner))))
 
 # Layout picture of the final routing
 doc/images/%_routed.png: $(BUILD)/%/final.def flow/%/picture.tcl

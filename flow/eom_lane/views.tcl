@@ -2,6 +2,10 @@
 
 source flow/eom_lane/setup.tcl
 set corner $::env(VIEW_CORNER)
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+}
 set views $build_dir/views
 file mkdir $views
 
@@ -27,19 +31,22 @@ read_db $build_dir/final.odb
 set source [open $sdc_file]
 set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\s}]
 close $source
-set view_sdc $views/$corner.sdc
+set view_sdc $views/${corner}_$mode.sdc
 set channel [open $view_sdc w]
 puts $channel [join $lines \n]
 close $channel
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
 read_sdc $view_sdc
 
 # Read the final layout's extracted wires
 read_spef $build_dir/final.spef
 
-# Write the timing view, and the abstract with the slow one
-write_timing_model -library_name ${block}_$corner -cell_name $block $views/$corner.lib
-if {$corner eq "slow"} {
+# Write the timing view of this mode, and the abstract with the slow func one
+# The shift view gives the scan_clk arcs, which scripts/merge_views.py adds
+# to the func view, since one view serves both of the top's modes.
+write_timing_model -library_name ${block}_${corner}_$mode -cell_name $block $views/${corner}_$mode.lib
+if {$corner eq "slow" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $views/abstract.lef
 }
-puts "views: $views/$corner.lib from $build_dir/final.odb"
+puts "views: $views/${corner}_$mode.lib from $build_dir/final.odb"
