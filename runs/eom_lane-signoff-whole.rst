@@ -9,6 +9,23 @@ failed any more: the lane's mutant draw now catches enough with the lane
 run in the bench, and this run wrote ``runs/signoff.csv``. Both rows are
 removed. The run was not repeated after their removal.
 
+
+The run was repeated on commit 9c8ed6b, whose only change to what the lane's
+run reads is the bench's ``+apb_ns`` option, on the same layout, with
+``-j 6 --record --out build/signoff/eom_lane``. It took 34 minutes and ended
+with ``SIGNOFF PASS eom_lane: 26 passed``; frozen, macros, antenna, rebuilt,
+levels, goals, faults and record were not applicable. Its figures equal the
+first run's, so ``runs/signoff.csv`` did not change::
+
+   PASS  slack        30 of 30 items passed, 382 s
+   PASS  drc          3 of 3 items passed, 1765 s
+   PASS  gatesim      24 of 24 items passed, 1777 s
+   PASS  mutants      2 of 2 items passed, 2064 s
+   figures: ... setup_slack_ns=0.034436 hold_slack_ns=0.012482 timed_endpoints=34407
+   SIGNOFF PASS eom_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The first run's report follows.
+
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
