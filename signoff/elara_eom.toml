@@ -128,6 +128,6 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 # clock keeps the 5 ns of func mode through the whole run (+apb_ns=5), where
 # the bench's own runs read the histograms with a faster APB clock.
 [power]
-workload = "test=accept +workload +seed=1 +apb_ns=5"
+workload = "+test=accept +workload +seed=1 +apb_ns=5"
 from_ns = "dwell_start_ns"
 to_ns = "dwell_end_ns"
