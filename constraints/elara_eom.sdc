@@ -34,6 +34,9 @@ if {$mode eq "shift"} {
     }
     set core_clock core_clk
     set apb_clock apb_clk
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+    set_clock_uncertainty -setup 20 [get_clocks scan_clk]
+    set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -48,6 +51,23 @@ if {$mode eq "shift"} {
 } else {
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
+}
+
+# Scan clock in func mode
+# The lanes' timing views carry their scan arcs for shift mode, so the
+# lanes' scan_clk pins are clock pins and take scan_clk in func mode too.
+# The top's two scan muxes take it through a scan_mux_feed buffer each,
+# which placement inserts and whose output is held at 0 here, so that none
+# of the top's registers sees scan_clk. Inside every lane scan_mode selects the
+# functional clock at each clock mux, so scan_clk and the functional clocks
+# never clock one register together.
+if {$mode ne "shift"} {
+    set mux_feed [get_pins -quiet scan_mux_feed*/Y]
+    if {[llength $mux_feed]} {
+        set_case_analysis 0 $mux_feed
+    }
+    set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
+        -group [get_clocks {core_clk apb_clk rx_clk*}]
 }
 
 # OCV
@@ -76,21 +96,43 @@ set_output_delay {*}[at_mean_arrival $apb_clock] -max 2750 $apb_outputs
 set_output_delay {*}[at_mean_arrival $apb_clock] -min 0 $apb_outputs
 
 # Lane monitor ports, south edge
-# The top has no rx_clk registers: every mon and phase port runs straight to
-# its lane's pin, whose own constraints time it against the lane's rx_clk pin.
+# The top has no rx_clk registers: every mon and phase port runs through its
+# buffer to its lane's pin, whose own constraints time it against the lane's
+# rx_clk pin. In shift mode the phase outputs count from the scan_clk port,
+# since the lanes take scan_clk from there on a branch of their own, well
+# ahead of the top's registers. The monitor inputs keep the top's registers
+# as their reference in shift, as the lanes' flip-flops take their scan
+# inputs there.
 foreach lane $lane_numbers {
     set monitor_inputs [get_ports "mon${lane}_valid mon${lane}_sample[*] mon${lane}_decision[*] mon${lane}_prior[*] mon${lane}_tag[*]"]
     set_input_delay {*}[at_mean_arrival $rx_clock($lane)] -max 480 $monitor_inputs
     set_input_delay {*}[at_mean_arrival $rx_clock($lane)] -min 0 $monitor_inputs
+    if {$mode eq "shift"} {
+        set phase_clock [list -clock scan_clk]
+    } else {
+        set phase_clock [at_mean_arrival $rx_clock($lane)]
+    }
     set phase_outputs [get_ports "phase${lane}_code[*] phase${lane}_load"]
-    set_output_delay {*}[at_mean_arrival $rx_clock($lane)] -max 540 $phase_outputs
-    set_output_delay {*}[at_mean_arrival $rx_clock($lane)] -min 0 $phase_outputs
+    set_output_delay {*}$phase_clock -max 540 $phase_outputs
+    set_output_delay {*}$phase_clock -min 0 $phase_outputs
 }
 
 # Scan port
-# In functional mode the scan clock and inputs are held idle.
+# In functional mode the scan inputs are held idle.
 if {$mode ne "shift"} {
-    set_case_analysis 0 [get_ports {scan_clk scan_in[*]}]
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+}
+
+# In functional mode the top's own chains (scan_out[40] to [44]) get the
+# whole cycle of their clock (an output delay of 0). The lanes' chains get
+# no functional budget: from the far lanes the one-cycle path to the west
+# edge missed by up to 121 ps at global route.
+if {$mode ne "shift"} {
+    set top_core_outputs [get_ports {scan_out[40] scan_out[41] scan_out[42] scan_out[43]}]
+    set_output_delay {*}[at_mean_arrival $core_clock] -max 0 $top_core_outputs
+    set_output_delay {*}[at_mean_arrival $core_clock] -min 0 $top_core_outputs
+    set_output_delay {*}[at_mean_arrival $apb_clock] -max 0 [get_ports {scan_out[44]}]
+    set_output_delay {*}[at_mean_arrival $apb_clock] -min 0 [get_ports {scan_out[44]}]
 }
 if {$mode eq "shift"} {
     set_input_delay {*}[at_mean_arrival scan_clk] -max 5000 [get_ports {scan_in[*]}]
@@ -125,6 +167,19 @@ set_false_path -hold -from $reset_ports
 # bound, which no layout meets.
 if {$mode eq "shift"} {
     set_case_analysis 1 $reset_ports
+}
+
+# Lane boundary in shift mode
+# scan_en holds every scan flip-flop of the top and of the lanes on its scan
+# input, so no data between the top's logic and a lane is captured in shift.
+# The lanes take scan_clk on a branch of their own, well ahead of the top's
+# registers, and hold padding on these paths would cost func mode its setup.
+# The layout checks show every scan flip-flop of both levels taking SE from
+# scan_en through buffers and inverter pairs only. The chains' own scan_in
+# and scan_out pins stay timed, as do the monitor ports.
+if {$mode eq "shift"} {
+    set_false_path -through [get_pins {u_lane*/ctl_*}]
+    set_false_path -through [get_pins {u_lane*/sts_* u_lane*/spill_*}]
 }
 
 # In shift mode both ends of every crossing below run on scan_clk, and

@@ -15,6 +15,14 @@ sdc = ["constraints/elara_eom.sdc"]
 name = "shift"
 sdc = ["constraints/elara_eom.sdc"]
 
+# In func mode scan_clk reaches only the lanes' scan_clk pins, with the
+# period and uncertainty of shift mode
+[[timing.clock]]
+name = "scan_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
 # The interrupt is an apb_clk output like apb_prdata
 [[timing.port]]
 name = "irq"
@@ -23,7 +31,8 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
 # In shift mode the functional ports keep the budgets of func mode, timed
-# against scan_clk, so that no port is left unconstrained
+# against scan_clk, so that no port is left unconstrained. The phase outputs
+# count from the scan_clk port, as the lanes' registers take it from there
 [[timing.port]]
 name = "apb_p*"
 modes = ["shift"]
@@ -45,6 +54,7 @@ modes = ["shift"]
 output_ns = [0.0, 0.54]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
+against = "pin"
 
 [[timing.port]]
 name = "*rst*n*"

@@ -88,6 +88,15 @@ foreach iterm [$core_mux getITerms] {
 }
 set dbu [$top getDbUnitsPerMicron]
 $core_mux setLocation [expr {round(($root_x + 2.0) * $dbu)}] [expr {round(($trunk_y + 1.5) * $dbu)}]
+
+# Move the core scan mux's own scan clock feed beside it
+foreach iterm [$core_mux getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getFirstOutput] ne "NULL"
+        && [string match scan_mux_feed* [[[$net getFirstOutput] getInst] getName]]} {
+        [[$net getFirstOutput] getInst] setLocation [expr {round(($root_x + 4.0) * $dbu)}] [expr {round(($trunk_y + 1.5) * $dbu)}]
+    }
+}
 puts "clock: core trunk of [llength $trunk] repeaters, middle at x = [format %.1f $root_x] um"
 
 # Keep the trunk
@@ -97,8 +106,10 @@ foreach inst $trunk {
     $inst setPlacementStatus FIRM
 }
 
-# Carry the trunk on double-width M6 and M7
-create_ndr -name double_trunk -width *2 -spacing *2
+# Carry the trunk on M6 and M7 at double spacing
+# The width tables of M6 and M7 allow 0.032 um and then 0.16 um and more,
+# and the router draws wider rules at the least width.
+create_ndr -name double_trunk -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr double_trunk -net $net
 }
@@ -106,13 +117,17 @@ call_hook net_layers $trunk_nets M6-M7
 
 # Carry scan_clk to the lanes by one repeater above each lane's pin
 # Shift has no path between lanes, so their scan clock needs no balance.
-# Placement buffered it as data, since func mode holds it at 0.
+# Placement buffered it as data. The feed of the top's scan muxes stays,
+# and joins the chain as one more load.
 set scan_net [$top findNet scan_clk]
-set scan_buffers [lmap inst [repeater_tree $scan_net] {$inst getName}]
+set mux_feeds [lsearch -all -inline -glob [lmap inst [repeater_tree $scan_net] {$inst getName}] scan_mux_feed*]
+set scan_buffers [lsearch -all -inline -not -glob [lmap inst [repeater_tree $scan_net] {$inst getName}] scan_mux_feed*]
 if {[llength $scan_buffers]} {
     remove_buffers $scan_buffers
 }
+unset_dont_touch $mux_feeds
 lassign [chain_over_lanes $scan_net $lanes scan_clk BUFx12f_ASAP7_75t_L scan_repeater [expr {$lane_top + 4.5}]] scan_repeaters scan_nets
+set_dont_touch $mux_feeds
 call_hook net_layers $scan_nets M6-M7
 
 # Build the register trees of the core and APB roots

@@ -10,11 +10,9 @@ puts "eco: [hold_upper_nets] nets held to M6 and M7"
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # Balance the top's tree against the lanes on the extracted wires
-# The trunk's wide rule is drawn at the least width, since the width tables
-# of M6 and M7 have no double width, so the routed trunk is slower than the
-# estimate that balanced it at the clock stage. Delay cells of about 25 ps
-# ahead of the scan mux, or ahead of the lane row's middle repeater, close
-# the gap that the extraction shows.
+# The routed trunk is slower than the estimate that balanced it at the clock
+# stage. Delay cells of about 25 ps ahead of the scan mux, or ahead of the
+# middle repeater of the lane row, close the gap that the extraction shows.
 extract_parasitics -for_timing -ext_model_file $rules
 set top [ord::get_db_block]
 set core_root [tree_root {^u_core_reset\.u_sync\.}]
@@ -38,13 +36,14 @@ if {$delays > 0} {
     } else {
         foreach inst [$top getInsts] {
             if {[regexp {^core_branch} [$inst getName]]
-                && [regexp {^core_(delay|run)} [[[[input_iterm $inst] getNet] getFirstOutput] getInst] getName]]} {
+                && [regexp {^core_(delay|run)} [[[[[input_iterm $inst] getNet] getFirstOutput] getInst] getName]]} {
                 lappend trunk_cells [input_iterm $inst]
             }
         }
     }
     lassign [pin_centre [lindex $trunk_cells 0]] x y
-    set held [lsort -unique [lmap iterm $trunk_cells {[$iterm getNet] getName}]]
+    set held [lsort -unique [concat [lmap iterm $trunk_cells {[$iterm getNet] getName}] \
+        [lmap iterm $trunk_cells {[$iterm getInst] getName}]]]
     unset_dont_touch $held
     set kept $held
     for {set count 0} {$count < $delays} {incr count} {
@@ -56,8 +55,8 @@ if {$delays > 0} {
 
 # Buffer the west inputs that still reach logic bare
 # Placement leaves the APB clock and inputs under case analysis without a
-# buffer. The south ports stay bare: each runs 2.16 um straight to its
-# lane's pin, and no row lies between the die's edge and the lanes.
+# buffer. The south ports got theirs at placement, in the strip under the
+# lanes.
 set die_west [[$top getDieArea] xMin]
 set bare {}
 foreach bterm [$top getBTerms] {

@@ -25,15 +25,16 @@ puts "floorplan: lane $lane_width x $lane_height um, bank $bank_width x $bank_he
 # height on 2.16 um (rows and M4 tracks), so that the lane pins and the
 # memories' M4 pins land on the top's tracks.
 set edge 2.16
+set port_strip 2.16
 set lane_channel 8.0
 set pll_channel 8.0
 set lane_pitch [snap_up [expr {$lane_width + $lane_channel}] 0.432]
 set die_width [snap_up [expr {2 * $edge + 7 * $lane_pitch + $lane_width}] 0.432]
-set half_height [snap_up [expr {2 * $edge + $lane_height + $pll_channel}] 1.08]
+set half_height [snap_up [expr {2 * $edge + $port_strip + $lane_height + $pll_channel}] 1.08]
 set die_height [expr {2 * $half_height}]
 set notch_x [snap_near [expr {0.6 * $die_width}] 0.432]
 set lane_gap [expr {$lane_pitch - $lane_width}]
-set pll_gap [expr {$half_height - 2 * $edge - $lane_height}]
+set pll_gap [expr {$half_height - 2 * $edge - $port_strip - $lane_height}]
 if {$lane_gap > 10.0 || $pll_gap > 10.0} {
     error "floorplan: channels of [format %.3f $lane_gap] and [format %.3f $pll_gap] um, more than 10 um"
 }
@@ -52,9 +53,10 @@ initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site asap7
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
 # Place the lanes along the south edge in lane order
+# A strip of rows under the lanes takes the buffers of their south ports.
 foreach entry $lanes {
     lassign $entry index inst
-    place_inst -name [$inst getName] -location [list [expr {$edge + $index * $lane_pitch}] $edge] -status FIRM
+    place_inst -name [$inst getName] -location [list [expr {$edge + $index * $lane_pitch}] [expr {$edge + $port_strip}]] -status FIRM
 }
 
 # Place the memory row along the north edge of the arm
@@ -127,13 +129,14 @@ foreach lane [dict keys $pair_box] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Keep the placer out of the channels between lanes
-# Only repair buffers and the clock trunk's repeaters go there.
-set lane_top [expr {$edge + $lane_height}]
+# Keep the placer out of the channels between lanes and the port strip
+# Only repair buffers, port buffers and the clock trunk's repeaters go there.
+set lane_top [expr {$edge + $port_strip + $lane_height}]
 foreach entry [lrange $lanes 1 end] {
     set x1 [microns [[[lindex $entry 1] getBBox] xMin]]
     create_blockage -region [list [expr {$x1 - $lane_pitch + $lane_width}] $edge $x1 $lane_top] -soft
 }
+create_blockage -region [list $edge $edge [expr {$die_width - $edge}] [expr {$edge + $port_strip}]] -soft
 
 # Place each lane's monitor and phase ports right under the lane pin they meet
 set south {rx_clk* rx_rst_n* mon* phase*}
