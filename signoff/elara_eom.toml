@@ -31,8 +31,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
 # In shift mode the functional ports keep the budgets of func mode, timed
-# against scan_clk, so that no port is left unconstrained. The phase outputs
-# count from the scan_clk port, as the lanes' registers take it from there
+# against scan_clk, so that no port is left unconstrained
 [[timing.port]]
 name = "apb_p*"
 modes = ["shift"]
@@ -54,7 +53,6 @@ modes = ["shift"]
 output_ns = [0.0, 0.54]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
-against = "pin"
 
 [[timing.port]]
 name = "*rst*n*"
