@@ -37,11 +37,11 @@ gates take at 65% density, and the counter array fills the core between them.
    * - Item
      - Size
    * - Core
-     - 440 rows of 0.27 um by 1,760 sites of 0.054 um: 95.04 x 118.80 um
+     - 430 rows of 0.27 um by 1,699 sites of 0.054 um: 91.746 x 116.10 um
    * - Outline
-     - 97.20 x 120.96 um, with a 1.08 um margin all round
+     - 93.906 x 118.26 um, with a 1.08 um margin all round
    * - Cells at the 62% utilization target
-     - about 7,000 um2 of the 11,290 um2 core
+     - about 6,600 um2 of the 10,652 um2 core
    * - Pins
      - ``ctl_*``, ``sts_*``, ``spill_*``, ``core_clk``, ``core_rst_n`` and
        ``scan_*`` on the north edge, ``rx_clk``, ``rx_rst_n``, ``mon_*`` and
@@ -61,16 +61,17 @@ get it from these steps:
 1. Each lane origin stands on a 0.432 um grid (nine M5 tracks and eight
    sites), so that the lane's M5 pins land on the top's tracks. The lane
    pitch is the lane width plus an 8 um channel, rounded up to that grid:
-   97.20 + 8.00 rounds to 105.408 um, a channel of 8.208 um.
-2. The width is the row of eight lanes plus a 2.16 um margin on each side:
-   2 x 2.16 + 7 x 105.408 + 97.20 = 839.376 um.
-3. Half the height holds the lane, an 8 um channel above it and the margin
-   below the lane and below the PLL, rounded up to 1.08 um so that the rows
-   and the memories' M4 pins stay on track: 2 x 2.16 + 120.96 + 8 rounds
-   to 133.92 um. The die is therefore 267.84 um high, and the channel under
-   the PLL is 8.64 um.
+   93.906 + 8.00 rounds to 101.952 um, a channel of 8.046 um.
+2. The width is the row of eight lanes plus a 2.16 um margin on each side,
+   rounded up to the same grid: 2 x 2.16 + 7 x 101.952 + 93.906 rounds to
+   812.16 um.
+3. Half the height holds the margin, a 2.16 um strip of rows for the south
+   ports' buffers, the lane, an 8 um channel above it and the margin below
+   the PLL, rounded up to 1.08 um so that the rows and the memories' M4 pins
+   stay on track: 3 x 2.16 + 118.26 + 8 rounds to 132.84 um. The die is
+   therefore 265.68 um high, and the channel under the PLL is 8.10 um.
 4. The PLL notch starts at 60% of the width, rounded to the lane grid:
-   x = 503.712 um, so the notch is 335.664 x 133.92 um.
+   x = 487.296 um, so the notch is 324.864 x 132.84 um.
 
 .. list-table::
    :header-rows: 1
@@ -79,22 +80,22 @@ get it from these steps:
    * - Item
      - Size
    * - Die
-     - 839.376 x 267.84 um, less the 335.664 x 133.92 um notch:
-       179,870 um2
+     - 812.16 x 265.68 um, less the 324.864 x 132.84 um notch:
+       172,620 um2
    * - Core
      - the die inset by 2.16 um on every edge, the notch's edges included:
-       175,100 um2
+       167,982 um2
    * - Lane row
-     - origins at x = 2.16 + 105.408 i and y = 2.16, orientation R0
+     - origins at x = 2.16 + 101.952 i and y = 4.32, orientation R0
+   * - Port strip
+     - the rows from y = 2.16 to 4.32 under the lanes, of which the tap
+       step keeps the lower four (1.08 um), clear of the lanes' halo
    * - Channels between lanes
-     - 8.208 um (at most 10 um)
+     - 8.046 um (at most 10 um)
    * - Channel under the PLL
-     - 8.64 um (at most 10 um)
+     - 8.10 um (at most 10 um)
    * - Lanes under the PLL
-     - 5, 6 and 7 wholly; lane 4 reaches 17 um under it
-   * - Standard-cell area of the top
-     - 55,800 um2 of core outside the macros, of which the top's own cells
-       take about 7,200 um2 after placement
+     - 5, 6 and 7 wholly; lane 4 reaches 16.6 um under it
 
 The outline is a true L: the die is a six-corner DEF polygon, and the rows
 follow it. The PLL lies outside the die, so it needs no blockage in the
@@ -102,9 +103,9 @@ block. No port, row or cell lies on the notch's edges.
 
 The channels between lanes and the channel under the PLL take the top's
 repeaters and the core clock trunk. The floorplan fails if either is wider
-than 10 um. The channels between lanes carry a soft
-placement blockage, so that the global placer leaves them to repair buffers
-and the trunk. The channel under the PLL is open, since the extra register
+than 10 um. The channels between lanes and the port strip carry a soft
+placement blockage, so that the global placer leaves them to repair buffers,
+port buffers and the trunk. The channel under the PLL is open, since the extra register
 stage of lanes 5 to 7 and the long wires to the memories of those lanes run
 through it.
 
@@ -139,16 +140,17 @@ own channel beside the west edge, where the APB and fitter logic lie. Lanes
 5 to 7 reach the eastmost pairs, whose last bank ends within one site of the
 PLL side of the arm.
 
-The arm is 499.392 um wide. The macros take 33.25 + 16 x 16.72 = 300.77 um,
-and a site of slack is kept for each of the 17 origins, which stand on the
-0.054 um site grid. The nine channels share the rest: 21.924 um each. The
-row stands at y = 181.68 um, which keeps the M4 pins on track because the
+The arm is 482.976 um wide. The macros take 33.25 + 16 x 16.72 = 300.77 um,
+a site of slack is kept for each of the 17 origins, which stand on the
+0.054 um site grid, and the eight pairs that stand back to back keep two
+sites apart. The nine channels share the rest: 20.034 um each. The row
+stands at y = 179.52 um, which keeps the M4 pins on track because the
 memories are never mirrored in y.
 
 Each channel carries 276 bank inputs (128 write data, 8 address, write and
 enable on each side). About five hold buffers an input, as the memories'
 50 ps of hold at every corner takes, are 1,380 BUFx2 cells, or 101 um2: 6%
-of the channel's 1,660 um2 of rows.
+of the channel's 1,680 um2 of rows.
 
 Each lane's read-modify-write unit and both of its bank ports are fenced
 into an exclusive region just south of its pair: as wide as the pair and at
@@ -173,7 +175,8 @@ Pins
    * - ``rx_clk<i>``, ``rx_rst_n<i>``, ``mon<i>_*``, ``phase<i>_*``
      - south
      - each directly under the lane pin that its net reaches, on the pin's
-       layer (M5), so that the wire is 2.16 um long
+       layer (M5); its buffer stands in the port strip between the port and
+       the pin
    * - ``core_clk``, ``scan_clk``, ``core_rst_n``, ``scan_mode``,
        ``scan_en``
      - west
@@ -184,6 +187,48 @@ Pins
      - on M4 and M6 between the channel above the lanes and the memory row
 
 The floorplan fails if any port is left unplaced or lies off its edge.
+
+Core clock trunk
+----------------
+
+The ``core_clk`` port enters on the west edge at the centre line of the
+channel above the lanes. An H-tree of placed repeaters carries it from
+there to the eight lanes' ``core_clk`` pins, so that every pin lies as far
+from the port as lane 7's pin does (about 750 um of wire).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Build
+   * - Run
+     - LVT BUFx16f at most 130 um apart, from the port to the middle of
+       the lane row (x = 390 um), 3 um above the lanes
+   * - Halves and pairs
+     - a BUFx16f at the middle and midway between each two pairs, and a
+       BUFx12f midway between the two lanes of each pair
+   * - Top's own tree
+     - the top's scan mux stands at the middle and takes the run's end, and
+       the tree builder drives the top's registers from it; the memories'
+       clock pins hang on copies of the nearest register's leaf buffer
+   * - Wires
+     - M6 and M7 at twice the least spacing
+
+The plan's double-width wire cannot be drawn: the width tables of M6 and M7
+allow 0.032 um, then 0.16 um and wider, and the router keeps any wider rule
+at the least width. The trunk therefore takes double spacing alone. The
+plan's BUFx24 repeaters were slower than BUFx16f on the extracted trunk,
+because of their input load. SLVT repeaters took about 55 ps off the lanes'
+pins, but the top's own tree, which hangs below the run's end, could not
+follow: the top's registers then came after the lanes' registers, and hold
+padding on the spill paths from the lanes cost 120 ps of setup after the
+ECO. The trunk therefore stays LVT.
+
+The top's registers are balanced to the lanes' registers by delay cells,
+either ahead of the top's scan mux or ahead of the middle repeater,
+once at the clock stage on estimated wires and again in the ECO on
+extracted wires.
 
 Power grid
 ----------
