@@ -47,3 +47,6 @@ elara_eom-clock-3,elara_eom,clock trees,0.2,0.0,16.3,,,121997.3,elara_eom_routed
 elara_eom-route-4,elara_eom,routed (extracted),-38.4,-2179.0,-11.4,0,0,124379.9,elara_eom_routed.rst
 elara_eom-eco-3,elara_eom,final after ECO (extracted),23.2,0.0,25.0,,0,124462.0,elara_eom_routed.rst
 elara_eom-signoff-2,elara_eom,sign-off on elara_eom-eco-3 (timing and layout checks),9.4,0.0,15.0,,,,elara_eom_routed.rst
+elara_eom-clock-4,elara_eom,clock trees (port strip and scan feeds),-3.7,-3.7,13.6,,,122031.6,elara_eom_ports_trunk.rst
+elara_eom-route-5,elara_eom,routed (extracted),-16.5,,12.6,0,,124506.4,elara_eom_ports_trunk.rst
+elara_eom-eco-4,elara_eom,final after ECO (extracted),30.5,0.0,25.1,,0,162380.6,elara_eom_ports_trunk.rst
