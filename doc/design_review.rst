@@ -103,8 +103,10 @@ model or flow run that covers it; :doc:`verification` describes the runs.
      - high
      - The lane's constraints time its rx-side ports against its rx_clk
        pin, so the lane pads hold beside its south pins.
-     - Sign-off timing of ``elara_eom`` with the lane views, and flat
-       timing at FF (after routing).
+     - The top's whole sign-off run (hold items on ``mon*`` at FF) and
+       flat timing at FF and SS of the final layout, both in
+       ``runs/elara_eom-signoff-whole.rst``. Flat timing counts the budget
+       from the lanes' rx registers and misses setup on ``mon*``.
    * - R11
      - At 48 bins the lane estimates at about 48,600 instances, and neither
        36,000 instances nor 62% utilization fits.
@@ -119,15 +121,18 @@ model or flow run that covers it; :doc:`verification` describes the runs.
      - medium
      - A designed trunk budgeted at 300 ps, the lane tree at 320 ps in LVT,
        and an extra register stage for lanes 5 to 7.
-     - Trunk-only clock run on the floorplan and the lane tree latency
-       (clock tree stage, later work).
+     - Trunk runs on the routed top (``runs/elara_eom_routed.rst``,
+       ``runs/elara_eom_ports_trunk.rst``): 763.2 ps to the latest
+       register, over the 650 ps limit, with the lane tree at 313.1 ps.
    * - R13
      - The top must carry every lane's current to the lane pins on M6 and
        M7, and a top fed at every strap shows no drop.
      - medium
      - Shares of 0.5% in the lane and 2.5% in the top; top straps of about
        16% per rail; feed points at the chip grid's pitch.
-     - Sign-off ``ir`` on both levels (after routing, later work).
+     - Sign-off ``ir`` on both levels with the top fed at a 40 um bump
+       array (``runs/eom_lane-signoff-whole.rst``,
+       ``runs/elara_eom-signoff-whole.rst``).
    * - R14
      - APB budgets of 2.5 ns in and 2.75 ns out with 150 ps of uncertainty
        leave no time for a path from an APB input to an APB output.

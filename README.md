@@ -24,19 +24,25 @@ commit.
 
 Closed:
 
-- The lane's whole sign-off run on its final layout passed every check
-  (`runs/eom_lane-signoff-whole.rst`): setup +34.4 ps at SS and hold
-  +12.5 ps at FF in both modes, DRC and LVS clean, IR drop 0.19% against
-  its 0.5% share, gate-level simulation of both netlists, equivalence,
-  crossings, power, coverage and mutants. It failed only on two pending
-  rows that were no longer needed, which are removed; it was not run again
-  after that, so the lane has no SIGNOFF PASS on record yet.
+- The lane is signed off: its whole run with `--record` ended with
+  `SIGNOFF PASS eom_lane` (`runs/eom_lane-signoff-whole.rst`): setup
+  +34.4 ps at SS and hold +12.5 ps at FF in both modes, DRC and LVS clean,
+  IR drop 0.19% against its 0.5% share, gate-level simulation, equivalence,
+  crossings, power, coverage and mutants.
+- The lane's hand-off views carry the scan clock's arcs as well as the
+  functional ones (one view a corner, func and shift written in sessions of
+  their own and merged), so the top times the lanes' chains in shift mode.
+- The top's 536 south ports each have a buffer, in a strip of rows under
+  the lanes (`doc/floorplan.rst`).
+- The top's power workload keeps the APB clock at the 5 ns that func mode
+  signs off (`+apb_ns=5`): 143.3 mW at TT over the sustained dwell, on the
+  earlier final layout.
 - The bench passes with mutants at both levels (top 27 of 30 and 19 of 20;
-  lane 27 of 30 and 18 of 20 in its whole sign-off run) and
-  coverage of 99.1% of lines and 98.2% of branches.
+  lane 27 of 30 and 18 of 20) and coverage of 99.1% of lines and 98.2% of
+  branches.
 - The raw `core_rst_n` reaches every lane inside its 600 ps bound on a
-  repeater chain on M6 and M7 (+258.6 ps at lane 7, routed and extracted,
-  `runs/elara_eom_reset.rst`).
+  repeater chain on M6 and M7 (+188.7 ps at lane 7 on the final layout,
+  flow's extraction).
 - The four cases of the plan's second review each ran on the design and
   passed (`doc/design_review.rst`, S1 to S4).
 - Scan chains are stitched at both levels (lane 4 x 1,864 and 1,101; top
@@ -45,25 +51,34 @@ Closed:
 
 Open, with figures in `signoff/pending` where a check has a key:
 
-- The top is not signed off. Its whole run judged an earlier layout; on
-  the final layout a partial run passed slack (+9.4 ps setup, +15.0 ps
-  hold), clocks, equivalence, LVS, crossings and structure, and failed port
-  buffers on the 528 south ports, power and IR drop (the workload run clocks
-  APB at 0.3 ns, not 5 ns), the scan outputs' func-mode budget and the
-  lanes' levels check (`runs/elara_eom_routed.rst`, `signoff/pending`).
-- The top's core clock insertion is 767.5 ps against 650 ps (skew 60.4 ps
-  against 120 ps), after the ECO's balance on extracted wires: the lanes'
-  registers sit 707 to 730 ps from the port, because the router draws the
-  trunk's wide rule at the least width.
+- The top is not signed off. Its whole run with `--record` on the final
+  layout (`runs/elara_eom-signoff-whole.rst`) passed lock, size, structure,
+  design, equivalence, bench, placement, coverage, RTL, gate-level
+  simulation, mutants, LVS, parasitics, slack in both modes at both
+  corners, corners, grid, power and DRC, and the 536 port buffers. It
+  failed crossings (1,551 lane-boundary paths that the lanes' scan_clk arcs
+  made look like crossings; entries are now listed, not yet judged) and ir
+  (two feed points in the die's old notch; regenerated, not yet judged).
+  Its remaining checks had not ended when this was written.
+- The lanes' scan outputs (`scan_out[0]` to `[39]`) have no func-mode
+  budget: one cycle from the far lanes to the west edge was missed by
+  121 ps at global route.
+- The top's core clock insertion is 763.2 ps against 650 ps (skew 85.1 ps
+  against 120 ps), in the flow's extracted timing of the final layout. The
+  trunk is drawn at the least width, since M6 and M7 have no double width,
+  and SLVT repeaters left the top's own tree behind the lanes
+  (`runs/elara_eom_ports_trunk.rst`).
+- Flat timing of the final layout (own script, flow's parasitics) misses
+  setup at SS by 198.9 ps on the monitor inputs, where the flat session
+  counts their budget from the lanes' rx registers and the top's
+  constraints from the port (design review R10), and hold at FF by 1.4 ps
+  (func) and 11.1 ps (shift) on paths not yet read.
 - The lane's core_clk skew is 60.02 ps against 60 ps.
-- Flat timing, the summed IR drop and the top's measurements wait for the
-  top's sign-off outputs.
-- The bench's twelve runs take about 80 to 120 s, three times the 40 s
-  aimed at.
+- The bench's twelve runs take about 100 s, over the 40 s aimed at.
 
 The figures below come from the runs recorded in `runs/` at commits
-8faf7fc and e6c64ff (lane layout and sign-off), 77da24a (top layout), 7890f9e (bench,
-mutants and coverage) and 857fd45 (own measurements).
+8faf7fc and e6c64ff (lane layout and sign-off), 6eb83b6 (top layout),
+7890f9e (bench, mutants and coverage) and 857fd45 (own measurements).
 
 ## RTL freeze
 
@@ -80,13 +95,13 @@ flows, constraints and the bench may still change.
 | core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +34.4 ps, sign-off on the final layout | `runs/eom_lane-signoff.rst` |
 | Hold at FF, lane | met at sign-off | +12.5 ps, sign-off, both modes | `runs/eom_lane-signoff.rst` |
 | core_clk setup and hold, top | met at sign-off | +0.5 ps and +14.9 ps in the flow's extracted timing after the ECO; no sign-off yet | `runs/elara_eom_routed.rst` |
-| Crossing and reset bounds | 600 ps | met; raw reset to lane 7 +258.6 ps | `runs/elara_eom_reset.rst` |
+| Crossing and reset bounds | 600 ps | met; raw reset to lane 7 +188.7 ps (flow, extracted) | `runs/elara_eom_ports_trunk.rst` |
 | Throughput | 4 hits a lane word | 4.0 (bench workload run) | `signoff run --only bench` |
 | Hits lost or duplicated with 8 words of skew and the ppm spread | none | none, every bin of every lane (bench run `test=accept`) | `doc/verification.rst` |
 | Lane size | about 36,000 instances | 37,987 cells at `N_BINS` = 32 | lane sign-off figures |
 | Partition utilization | 62% after routing | 61.2% | `runs/eom_lane-signoff.rst` |
 | Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 313.1 ps, rx 246.7 ps, skew 60.02 ps | `runs/eom_lane-clock-tree.rst` |
-| Top core clock | insertion 650 ps, skew 120 ps | 767.5 ps, 60.4 ps (flow, extracted) | `runs/elara_eom_routed.rst` |
+| Top core clock | insertion 650 ps, skew 120 ps | 763.2 ps, 85.1 ps (flow, extracted, final layout) | `runs/elara_eom_ports_trunk.rst` |
 | Gray pointer bit-to-bit skew | 200 ps | 18.6 ps write, 3.2 ps read (lane trial layout) | `make measure-eom_lane` |
 | Top channels | at most 10 um | 8.046 um between lanes, 8.100 um under the PLL | `make measure-elara_eom` |
 | SLVT share | at most 35% of cells | 13.4% (lane), 9.7% (top, clock stage) | `make measure-eom_lane` |
