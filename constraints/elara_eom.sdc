@@ -34,9 +34,6 @@ if {$mode eq "shift"} {
     }
     set core_clock core_clk
     set apb_clock apb_clk
-    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-    set_clock_uncertainty -setup 20 [get_clocks scan_clk]
-    set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -54,20 +51,11 @@ if {$mode eq "shift"} {
 }
 
 # Scan clock in func mode
-# The lanes' timing views carry their scan arcs for shift mode, so the
-# lanes' scan_clk pins are clock pins and take scan_clk in func mode too.
-# The top's two scan muxes take it through a scan_mux_feed buffer each,
-# which placement inserts and whose output is held at 0 here, so that none
-# of the top's registers sees scan_clk. Inside every lane scan_mode selects the
-# functional clock at each clock mux, so scan_clk and the functional clocks
-# never clock one register together.
+# In func mode scan_clk is held idle, as the functional clocks are in shift
+# mode: scan_mode selects the functional clock at every clock mux of both
+# levels, so scan_clk clocks no register in func mode.
 if {$mode ne "shift"} {
-    set mux_feed [get_pins -quiet scan_mux_feed*/Y]
-    if {[llength $mux_feed]} {
-        set_case_analysis 0 $mux_feed
-    }
-    set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
-        -group [get_clocks {core_clk apb_clk rx_clk*}]
+    set_case_analysis 0 [get_ports scan_clk]
 }
 
 # OCV

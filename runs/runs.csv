@@ -50,3 +50,6 @@ elara_eom-signoff-2,elara_eom,sign-off on elara_eom-eco-3 (timing and layout che
 elara_eom-clock-4,elara_eom,clock trees (port strip and scan feeds),-3.7,-3.7,13.6,,,122031.6,elara_eom_ports_trunk.rst
 elara_eom-route-5,elara_eom,routed (extracted),-16.5,,12.6,0,,124506.4,elara_eom_ports_trunk.rst
 elara_eom-eco-4,elara_eom,final after ECO (extracted),30.5,0.0,25.1,,0,162380.6,elara_eom_ports_trunk.rst
+elara_eom-early-1,elara_eom,early sign-off (placed DEF of elara_eom-eco-4),,,,,,,elara_eom-early.rst
+elara_eom-early-2,elara_eom,early sign-off with max-delay bounds to scan_clk,,,,,,,elara_eom-early.rst
+elara_eom-early-3,elara_eom,early sign-off with scan_clk idle in func mode,,,,,,,elara_eom-early.rst

@@ -15,14 +15,6 @@ sdc = ["constraints/elara_eom.sdc"]
 name = "shift"
 sdc = ["constraints/elara_eom.sdc"]
 
-# In func mode scan_clk reaches only the lanes' scan_clk pins, with the
-# period and uncertainty of shift mode
-[[timing.clock]]
-name = "scan_clk"
-modes = ["func"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.020]
-
 # The interrupt is an apb_clk output like apb_prdata
 [[timing.port]]
 name = "irq"
@@ -139,170 +131,3 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 workload = "+test=accept +workload +seed=1 +apb_ns=5"
 from_ns = "dwell_start_ns"
 to_ns = "dwell_end_ns"
-
-# The lanes' boundary pins in func mode
-# The lanes' timing views carry both core_clk and scan_clk arcs, so their
-# ctl, sts and spill pins look like a domain of core_clk and scan_clk,
-# which the constraints keep apart as physically exclusive. In func mode
-# scan_mode holds every lane clock mux on core_clk, so each of these is a
-# core_clk path, timed in one cycle.
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_dwell.ctl_timeout"]
-to = ["u_lane[*].ctl_timeout"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_dwell.ctl_stop"]
-to = ["u_lane[*].ctl_stop"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_dwell.ctl_start_tag"]
-to = ["u_lane[*].ctl_start_tag"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["g_lane[*].g_far.seq_out", "u_dwell.ctl_phase_seq"]
-to = ["u_lane[*].ctl_phase_seq"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_dwell.ctl_phase_load"]
-to = ["u_lane[*].ctl_phase_load"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_dwell.ctl_phase_code"]
-to = ["u_lane[*].ctl_phase_code"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["far_enable", "u_dwell.ctl_enable"]
-to = ["u_lane[*].ctl_enable"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_dwell.ctl_dwell_words"]
-to = ["u_lane[*].ctl_dwell_words"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["far_wide"]
-to = ["u_lane[*].ctl_bank", "u_lane[*].ctl_dwell_words", "u_lane[*].ctl_phase_code", "u_lane[*].ctl_start_tag", "u_lane[*].ctl_timeout"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_dwell.ctl_bank"]
-to = ["u_lane[*].ctl_bank"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["g_lane[*].g_far.pulse_out"]
-to = ["u_lane[*].ctl_arm", "u_lane[*].ctl_phase_load", "u_lane[*].ctl_stop"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_dwell.ctl_arm"]
-to = ["u_lane[*].ctl_arm"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_lane[*].sts_window_flags"]
-to = ["g_lane[*].g_far.status_in", "u_dwell.window_flags_q"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_lane[*].sts_window_end"]
-to = ["g_lane[*].g_far.status_in", "u_dwell.window_end_q"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_lane[*].sts_rx_reset"]
-to = ["g_lane[*].g_far.status_in", "u_dwell.rx_reset_q", "u_regs.response_data"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_lane[*].sts_phase_tag"]
-to = ["g_lane[*].g_far.status_in", "u_dwell.phase_tag_q"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_lane[*].sts_phase_seq"]
-to = ["g_lane[*].g_far.status_in", "u_dwell.phase_seq_q"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_lane[*].sts_phase_done"]
-to = ["g_lane[*].g_far.status_in", "u_dwell.phase_done_q"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_lane[*].spill_row"]
-to = ["g_lane[*].g_far.spill_in", "u_hist_bank[*].u_rmw.request_row"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_lane[*].spill_last"]
-to = ["g_lane[*].g_far.spill_in", "u_hist_bank[*].u_rmw.request_last"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_lane[*].spill_count"]
-to = ["g_lane[*].g_far.spill_in", "u_hist_bank[*].u_rmw.request_count"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_lane[*].spill_valid"]
-to = ["g_lane[*].g_far.spill_in", "u_hist_bank[*].u_rmw.request_bank", "u_hist_bank[*].u_rmw.request_count", "u_hist_bank[*].u_rmw.request_last", "u_hist_bank[*].u_rmw.request_row", "u_hist_bank[*].u_rmw.request_valid"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_lane[*].spill_bank"]
-to = ["g_lane[*].g_far.spill_in", "u_hist_bank[*].u_rmw.request_bank"]
-reason = "lane boundary: scan_mode selects core_clk at every clock mux of the lanes in func mode, so this is a core_clk path timed in one cycle; the lane view also carries scan_clk arcs for shift mode"

@@ -38,8 +38,9 @@ set_dont_touch $port_buffers
 puts "place: [llength $port_buffers] south ports buffered in the strip under the lanes"
 
 # Feed each of the top's own scan muxes from a buffer of its own
-# Func mode holds these buffers' outputs at 0, so that scan_clk reaches only
-# the lanes' scan_clk pins there. The constraints are read again to see them.
+# The clock stage draws scan_clk to the lanes as a chain of repeaters on M6
+# and M7; each mux then hangs on that chain by one small buffer beside it.
+# The constraints are read again to see the new cells.
 set scan_net [$top findNet scan_clk]
 set mux_pins [dict create]
 foreach inst [concat [list {}] [repeater_tree $scan_net]] {
