@@ -11,6 +11,8 @@ Keys of signoff/pending that this check reads (LEVEL is eom_lane or elara_eom):
   LEVEL.place.hold    negative hold slack (WNS) at the placed stage
   LEVEL.place.unconstrained
                       unconstrained endpoints and outputs without a delay that check_setup lists
+  LEVEL.place.unclocked
+                      register or latch clock pins without a clock that check_setup lists
 
 A pending row is 'KEY  reason'. Keys with a colon belong to the sign-off
 command and are skipped here.
@@ -247,8 +249,12 @@ def check_level(level, folder, lef_paths, pending, pending_path, rules, verdict)
             match = heading.match(line)
             if match:
                 names = [name.strip() for name in lines[index + 1:index + 4] if name.startswith(" ")]
-                key = f"{level}.place.unconstrained"
-                if ("unconstrained" in match.group(2) or "missing set_output_delay" in match.group(2)) and key in pending:
+                key = None
+                if "unconstrained" in match.group(2) or "missing set_output_delay" in match.group(2):
+                    key = f"{level}.place.unconstrained"
+                elif "unclocked" in match.group(2):
+                    key = f"{level}.place.unclocked"
+                if key in pending:
                     verdict.note(level, f"{match.group(1)} {match.group(2)}, pending as {key}: {pending[key]}")
                     continue
                 verdict.fail(level, match.group(2), f"{match.group(1)}, such as {', '.join(names) or '?'}", path)
