@@ -51,3 +51,16 @@ entries written for the lane-boundary paths of ``core_clk`` and
 ``scan_clk`` in func mode are gone with those paths. The pending list has
 the early row for the scan outputs. The top's flow was run again from
 synthesis on the new constraints, since they enter every stage.
+
+The top's flow on the new constraints
+-------------------------------------
+
+``make gds-elara_eom THREADS=14`` from synthesis (``elara_eom-route-6`` and
+``elara_eom-eco-5`` in ``runs/runs.csv``): routed with no violation at
+-57.1 ps of setup (TNS -4,525.3 ps) and +9.4 ps of hold, both on the flow's
+extraction; after the ECO +30.4 ps of setup and +25.1 ps of hold in both
+modes, against +30.5 and +25.1 on the constraints before. On the new placed
+DEF the early run ends ``SIGNOFF PARTIAL``, with ``constrained`` open only on
+the scan outputs' early row, and the flow check passes with the pending rows
+``elara_eom.place.unclocked`` and ``elara_eom.place.unconstrained``, which
+name what check_setup now lists.

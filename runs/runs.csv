@@ -53,3 +53,6 @@ elara_eom-eco-4,elara_eom,final after ECO (extracted),30.5,0.0,25.1,,0,162380.6,
 elara_eom-early-1,elara_eom,early sign-off (placed DEF of elara_eom-eco-4),,,,,,,elara_eom-early.rst
 elara_eom-early-2,elara_eom,early sign-off with max-delay bounds to scan_clk,,,,,,,elara_eom-early.rst
 elara_eom-early-3,elara_eom,early sign-off with scan_clk idle in func mode,,,,,,,elara_eom-early.rst
+elara_eom-route-6,elara_eom,routed (extracted; scan_clk idle in func mode),-57.1,-4525.3,9.4,,0,124458.0,elara_eom-early.rst
+elara_eom-eco-5,elara_eom,final after ECO (extracted; scan_clk idle in func mode),30.4,0.0,25.1,,0,162380.6,elara_eom-early.rst
+elara_eom-scan-out-1,elara_eom,lane scan outputs against a one-cycle func budget (elara_eom-eco-5),-984.9,,,,,,elara_eom-scan-out.rst
