@@ -1,68 +1,108 @@
-elara_eom whole sign-off run
-============================
+elara_eom whole sign-off runs
+=============================
 
-``signoff run signoff/elara_eom.toml -j 13 --record --out build/signoff/elara_eom``
-ran on the top's final layout of commit 6eb83b6 (flow figures in
-``runs/elara_eom_ports_trunk.rst``), with the lane's views and GDS of its
-signed-off layout and the toml of commit dc685d2. A first start was
-stopped after the lock check failed: a project entry set
-``timing.port.against``, which the lock counts as moving the locked
-budgets.
+``elara_eom-signoff-whole-2``
+-----------------------------
+
+::
+
+    signoff run signoff/elara_eom.toml -j 9 --record --out build/signoff/elara_eom
+
+on the top's final layout of commit 47c22bc (flow: ``elara_eom-eco-5``,
+setup +30.4 ps and hold +25.1 ps on the flow's extraction), built from an
+empty build folder on the committed files, with the lane rebuilt the same way
+(its own whole run on this machine: ``SIGNOFF PASS eom_lane``, 27 passed,
+figures equal to its record). 88 minutes.
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 84 s
-   PASS  structure    7 of 7 items passed, 88 s
-   PASS  design       14 of 14 items passed, 100 s
-   PASS  equiv        6 of 6 items passed, 108 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  bench        25 of 25 items passed, 214 s
-   PASS  placement    4 of 4 items passed, 255 s
-   PASS  coverage     9 of 9 items passed, 343 s
-   PASS  rtl          6 of 6 items passed, 603 s
-   PASS  gatesim      24 of 24 items passed, 641 s
-   PASS  mutants      2 of 2 items passed, 1761 s
-   PASS  lvs          7 of 7 items passed, 1888 s
-   FAIL  crossings    6 of 7 items passed, 2219 s
-   FAIL  electrical   13 of 14 items passed, 3948 s
-   PASS  parasitics   3 of 3 items passed, 3953 s
-   PASS  slack        36 of 36 items passed, 3956 s
-   PASS  corners      11 of 11 items passed, 3957 s
-   PASS  grid         7 of 7 items passed, 4096 s
-   PASS  power        13 of 13 items passed, 4381 s
-   ERROR ir           0 of 2 items passed, 4386 s
-   PASS  drc          3 of 3 items passed, 4639 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 56 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  equiv        6 of 6 items passed, 91 s
+   PASS  bench        25 of 25 items passed, 159 s
+   PASS  coverage     9 of 9 items passed, 210 s
+   PASS  rtl          6 of 6 items passed, 264 s
+   PASS  placement    4 of 4 items passed, 407 s
+   PASS  gatesim      24 of 24 items passed, 546 s
+   PASS  crossings    7 of 7 items passed, 649 s
+   PASS  lvs          7 of 7 items passed, 1085 s
+   PASS  grid         7 of 7 items passed, 1430 s
+   PASS  mutants      2 of 2 items passed, 1437 s
+   PASS  power        13 of 13 items passed, 2381 s
+   PASS  parasitics   3 of 3 items passed, 3109 s
+   PASS  electrical   13 of 13 items passed, 3109 s
+   PASS  slack        36 of 36 items passed, 3114 s
+   PASS  corners      11 of 11 items passed, 3115 s
+   PASS  ir           2 of 2 items passed, 3284 s
+   PASS  macros       15 of 15 items passed, 3411 s
+   PASS  drc          3 of 3 items passed, 3473 s
+   PASS  clocks       13 of 13 items passed, 4967 s
+   PASS  exceptions   3 of 3 items passed, 4968 s
+   FAIL  sdc          30 of 32 items passed, 4969 s
+           fail output_delay/func: scan_out[40], scan_out[41], scan_out[42] and 2 more: no [[timing.port]] gives output_ns (the SDC has [0, 0] ns against the mean clock arrival at SS)
+           fail output_delay/shift: phase0_code[0], phase0_code[1], phase0_code[2] and 45 more: [0.597, 1.137] ns against the mean clock arrival at SS (min at most 0, max at least 0.54)
+   FAIL  constrained  18 of 21 items passed, 4969 s
+           fail pending/endpoints/func: nothing fails under the pending row elara_eom:constrained:endpoints/func: remove the row
+           fail pending/endpoints/shift: nothing fails under the pending row elara_eom:constrained:endpoints/shift: remove the row
+           fail output_delay/func: 40 outputs have no set_output_delay: scan_out[0], scan_out[10], ... [open: ...]
+   PASS  routing      5 of 5 items passed, 5277 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL elara_eom (not signed off): 27 passed; failed: sdc, constrained; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of the run (``report.json``): setup +20.1 ps at SS and hold +21.3 ps
+at FF, the same in func and shift mode; shift setup +334.2 ps at SS; power
+163.9 mW at TT over the dwell of the workload run (140.0 mW of it in the
+memories and lanes); static IR drop 1.69% of VDD at the top's own 255 feed
+points (limit 2.5%); clock latency 644.6 ps and clock skew 372.7 ps as the
+command counts them (the top's registers only); 41,297 timed endpoints, 18
+exceptions over 1,617 endpoints.
 
 What it shows
 -------------
 
-- Slack passed in both modes at both corners, and the 536 south ports now
-  pass the port-buffer item; the electrical check failed only on the pending
-  row that asked for them.
-- Power passed on the workload with the APB clock at 5 ns.
-- ir could not run: the feed points in ``signoff/elara_eom.power.toml``
-  were generated from the earlier placed top, and the die's notch has since
-  moved from x = 503.712 to 487.296 um, so two points lie on no wire. The
-  file is generated again from the current placed top.
-- crossings found 1,551 crossings between the top's core_clk registers and
-  the lanes' boundary pins, which the lanes' views now give both core_clk
-  and scan_clk arcs. The constraints keep the two clocks physically
-  exclusive, so the check takes them as unrelated. Each is a core_clk path
-  in func mode, since scan_mode holds every lane clock mux on core_clk.
-  Entries of scheme ``other`` for the 23 groups, from the check's drafts,
-  are added to the configuration; no run has judged them yet.
+- Every layout, function and timing check passed: slack in both modes at
+  all three corners, DRC, LVS, IR drop, power, crossings (no lane-boundary
+  crossings now that func mode holds ``scan_clk`` idle), clocks, electrical
+  and routing. The checks that ran out of time in the earlier run
+  (``elara_eom-signoff-whole-1`` below) reported here.
+- ``constrained``: the two pending rows on endpoints have nothing under them
+  and are removed. The scan outputs' row stays open.
+- ``sdc``, ``output_delay/func``: the top's own chains end at
+  ``scan_out[40]`` to ``[44]``, which have an output delay of 0 from the
+  mean arrival in func mode, but the configuration gave no func-mode budget
+  for scan ports. A ``[[timing.port]]`` entry for them is added.
+- ``sdc``, ``output_delay/shift``: the phase outputs count from the
+  ``scan_clk`` port in shift mode, since the lanes take ``scan_clk`` well
+  ahead of the top's registers. Against the mean arrival at the top's
+  registers that is [0.597, 1.137] ns, where the shift entry asks for a min
+  of at most 0. Counting them from the mean arrival left a hold miss of
+  39 ps in an earlier run, whose padding comes out of the func setup of the
+  same outputs (+52.6 ps at SS here). This stands open in the pending list;
+  the way out is a scan_clk branch to the lanes that arrives with the top's
+  registers, which is a layout change not made here.
 
-Not finished
-------------
+The own measurements on the outputs of this run and of the lane's
+(``make measure-eom_lane measure-elara_eom flat-timing``) are in the pending
+list and the README: lane core_clk insertion 323.4 ps against 320 ps; the
+top's core_clk insertion 686.8 ps against 650 ps (flat, skew 56.8 ps); IR
+drop summed over the levels 0.414% (VDD) and 0.428% (VSS) against 3%; flat
+timing misses only where its ``at_mean_arrival`` reference lands on a lane
+register (setup on ``mon*`` -171.4 ps at SS, hold -2.1 ps func and -9.9 ps
+shift at FF, each on a port path).
 
-At 13:58, 98 minutes in, the run was still in a single-threaded audit of
-the func constraints at SS, and clocks, sdc, constrained, exceptions,
-routing, levels, goals and record had not reported, so the run has no
-verdict here and ``runs/signoff.csv`` has no row for elara_eom from it. The
-pending rows for the port buffers, the lane's levels check and the record
-are removed, since the port buffers passed here and the lane's own run is
-now SIGNOFF PASS; whether the scan outputs' shift-mode endpoints are
-constrained, as the merged views intend, was not yet reported.
+``elara_eom-signoff-whole-1``
+-----------------------------
+
+The earlier whole run with ``--record``, on the final layout of commit
+6eb83b6 (constraints that defined ``scan_clk`` in func mode), passed lock,
+size, structure, design, equivalence, bench, placement, coverage, RTL,
+gate-level simulation, mutants, LVS, parasitics, slack (36 of 36), corners,
+grid, power and DRC; crossings failed on 1,551 lane-boundary paths that the
+lanes' ``scan_clk`` arcs made look like crossings, and ir could not run on
+feed points from an older notch. After 98 minutes it was still in a
+single-threaded audit of the func constraints, and the session ended before
+clocks, sdc, constrained, exceptions, routing, levels and record reported.

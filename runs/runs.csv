@@ -56,3 +56,5 @@ elara_eom-early-3,elara_eom,early sign-off with scan_clk idle in func mode,,,,,,
 elara_eom-route-6,elara_eom,routed (extracted; scan_clk idle in func mode),-57.1,-4525.3,9.4,,0,124458.0,elara_eom-early.rst
 elara_eom-eco-5,elara_eom,final after ECO (extracted; scan_clk idle in func mode),30.4,0.0,25.1,,0,162380.6,elara_eom-early.rst
 elara_eom-scan-out-1,elara_eom,lane scan outputs against a one-cycle func budget (elara_eom-eco-5),-984.9,,,,,,elara_eom-scan-out.rst
+elara_eom-signoff-whole-2,elara_eom,whole sign-off with record (elara_eom-eco-5),20.1,0.0,21.3,,0,,elara_eom-signoff-whole.rst
+eom_lane-signoff-9,eom_lane,whole sign-off on a rebuilt lane (eom_lane-eco-2 rebuilt),34.4,0.0,12.5,,0,6475.0,eom_lane-signoff-whole.rst

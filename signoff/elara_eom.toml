@@ -61,6 +61,17 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
+# In func mode the top's own chains end at scan_out[40] to [44], which keep
+# a whole cycle of their clock (an output delay of 0 from the mean arrival,
+# as for the top's other outputs). The lanes' scan outputs have no func
+# budget (signoff/pending).
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
