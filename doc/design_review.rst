@@ -103,10 +103,11 @@ model or flow run that covers it; :doc:`verification` describes the runs.
      - high
      - The lane's constraints time its rx-side ports against its rx_clk
        pin, so the lane pads hold beside its south pins.
-     - The top's whole sign-off run (hold items on ``mon*`` at FF) and
-       flat timing at FF and SS of the final layout, both in
-       ``runs/elara_eom-signoff-whole.rst``. Flat timing counts the budget
-       from the lanes' rx registers and misses setup on ``mon*``.
+     - The top's whole sign-off run ``elara_eom-signoff-whole-2``: hold
+       met at FF in both modes (+21.3 ps, ``mon*`` included). Flat timing
+       of the same outputs (``make flat-timing``) counts the budget from
+       the lanes' rx registers and misses setup on ``mon*`` by 171.4 ps at
+       SS; both in ``runs/elara_eom-signoff-whole.rst``.
    * - R11
      - At 48 bins the lane estimates at about 48,600 instances, and neither
        36,000 instances nor 62% utilization fits.
@@ -122,8 +123,11 @@ model or flow run that covers it; :doc:`verification` describes the runs.
      - A designed trunk budgeted at 300 ps, the lane tree at 320 ps in LVT,
        and an extra register stage for lanes 5 to 7.
      - Trunk runs on the routed top (``runs/elara_eom_routed.rst``,
-       ``runs/elara_eom_ports_trunk.rst``): 763.2 ps to the latest
-       register, over the 650 ps limit, with the lane tree at 313.1 ps.
+       ``runs/elara_eom_ports_trunk.rst``), and the own measurement on the
+       sign-off outputs of ``elara_eom-signoff-whole-2``
+       (``make measure-elara_eom``, flat): 686.8 ps to the latest sink at
+       SS, over the 650 ps limit, with the lane tree at 323.4 ps against
+       its 320 ps.
    * - R13
      - The top must carry every lane's current to the lane pins on M6 and
        M7, and a top fed at every strap shows no drop.
@@ -132,7 +136,10 @@ model or flow run that covers it; :doc:`verification` describes the runs.
        16% per rail; feed points at the chip grid's pitch.
      - Sign-off ``ir`` on both levels with the top fed at a 40 um bump
        array (``runs/eom_lane-signoff-whole.rst``,
-       ``runs/elara_eom-signoff-whole.rst``).
+       ``runs/elara_eom-signoff-whole.rst``): the top 1.69% of VDD at its
+       own feed points in ``elara_eom-signoff-whole-2``, and summed over the
+       levels 0.414% (VDD) and 0.428% (VSS) against 3%
+       (``make measure-elara_eom``).
    * - R14
      - APB budgets of 2.5 ns in and 2.75 ns out with 150 ps of uncertainty
        leave no time for a path from an APB input to an APB output.

@@ -58,3 +58,15 @@ The first run's report follows.
            note: 16 figures were written to runs/signoff.csv, not compared
    figures: bench_hits_per_word=4 bench_dwell_start_ns=634.7 bench_dwell_end_ns=1868.2 synth_cells=37987 die_area_um2=11105 core_area_um2=10652 cell_area_um2=6475 wire_length_um=2.55e+05 power_mw=2.5434 period_ns=0.709 setup_slack_ns=0.034436 hold_slack_ns=0.012482 timed_endpoints=34407 exceptions=20 excepted_endpoints=392 max_delays_ns=0.6
    SIGNOFF FAIL eom_lane (not signed off): 25 passed; failed: mutants, record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Rebuilt lane (``eom_lane-signoff-9``)
+-------------------------------------
+
+On a new build machine the lane was built again from an empty build folder
+(``make gds-eom_lane views-eom_lane THREADS=12``): its flow figures equal
+those of ``eom_lane-eco-2`` (setup +30.9 ps, hold +14.5 ps, cell area
+6,519.0 um2). ``signoff run signoff/eom_lane.toml -j 6 --out
+build/signoff/eom_lane`` (without ``--record``) then ended
+``SIGNOFF PASS eom_lane: 27 passed``, with ``record`` passing 18 of 18
+items: every recorded figure within 2% of ``runs/signoff.csv`` (setup
++34.4 ps, hold +12.5 ps). The top's ``levels`` check reads this run.

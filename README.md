@@ -18,67 +18,71 @@ reference model, model-checked bank and read-modify-write protocols, and a
 self-checking testbench of twelve runs. Both levels are taken through scan
 stitching, clock trees, routing and an ECO to GDS: the lane at 37,987 cells,
 the top on the lane's hand-off views with eight lanes and 17 memories on an
-L-shaped die. The RTL is frozen at commit e8f32e5: a later change to `rtl/`
-needs a reason from a report, a review or a failing test, named in its
-commit.
+L-shaped die. Both were built from an empty build folder on the committed
+files for the figures below. The RTL is frozen at commit e8f32e5: a later
+change to `rtl/` needs a reason from a report, a review or a failing test,
+named in its commit.
 
 Closed:
 
-- The lane is signed off: its whole run with `--record` ended with
-  `SIGNOFF PASS eom_lane` (`runs/eom_lane-signoff-whole.rst`): setup
+- The lane is signed off: `SIGNOFF PASS eom_lane` with `--record`
+  (`runs/eom_lane-signoff-whole.rst`), and again on the lane rebuilt on a
+  new machine (27 passed, every figure within 2% of the record): setup
   +34.4 ps at SS and hold +12.5 ps at FF in both modes, DRC and LVS clean,
-  IR drop 0.19% against its 0.5% share, gate-level simulation, equivalence,
-  crossings, power, coverage and mutants.
+  IR drop 0.19% against its 0.5% share, gate-level simulation,
+  equivalence, crossings, power, coverage and mutants.
+- The top's whole run with `--record` on its final layout
+  (`elara_eom-signoff-whole-2`, `runs/elara_eom-signoff-whole.rst`) passed
+  27 checks: slack in both modes at SS, TT and FF (setup +20.1 ps, hold
+  +21.3 ps), DRC, LVS, IR drop (1.69% at its own feed points, limit
+  2.5%), power (163.9 mW at TT), crossings, clocks, electrical (536 port
+  buffers), routing, grid, levels, goals, equivalence, bench, coverage,
+  gate-level simulation and mutants.
+- Func mode holds `scan_clk` idle at the top as the lane does, so the
+  lanes' scan arcs no longer make crossings at their pins; the early
+  sign-off of the placed top passes with one early pending row
+  (`runs/elara_eom-early.rst`).
 - The lane's hand-off views carry the scan clock's arcs as well as the
   functional ones (one view a corner, func and shift written in sessions of
   their own and merged), so the top times the lanes' chains in shift mode.
-- The top's 536 south ports each have a buffer, in a strip of rows under
-  the lanes (`doc/floorplan.rst`).
-- The top's power workload keeps the APB clock at the 5 ns that func mode
-  signs off (`+apb_ns=5`): 143.3 mW at TT over the sustained dwell, on the
-  earlier final layout.
-- The bench passes with mutants at both levels (top 27 of 30 and 19 of 20;
-  lane 27 of 30 and 18 of 20) and coverage of 99.1% of lines and 98.2% of
-  branches.
 - The raw `core_rst_n` reaches every lane inside its 600 ps bound on a
-  repeater chain on M6 and M7 (+188.7 ps at lane 7 on the final layout,
-  flow's extraction).
+  repeater chain on M6 and M7.
 - The four cases of the plan's second review each ran on the design and
   passed (`doc/design_review.rst`, S1 to S4).
 - Scan chains are stitched at both levels (lane 4 x 1,864 and 1,101; top
-  4 x 2,180 and 94), and a shift and a four-state reset simulation of the
-  final lane netlist pass.
+  4 x 2,180 and 94), and the shift and four-state reset simulations of both
+  levels' final netlists pass (`make check-scan check-reset
+  SIM_STAGE=final`).
+- Summed over the levels, the static IR drop is 0.414% of VDD and 0.428%
+  of VSS against 3% (own measurement on both sign-off runs).
 
-Open, with figures in `signoff/pending` where a check has a key:
+Open, each with its figure in `signoff/pending`:
 
-- The top is not signed off. Its whole run with `--record` on the final
-  layout (`runs/elara_eom-signoff-whole.rst`) passed lock, size, structure,
-  design, equivalence, bench, placement, coverage, RTL, gate-level
-  simulation, mutants, LVS, parasitics, slack in both modes at both
-  corners, corners, grid, power and DRC, and the 536 port buffers. It
-  failed crossings (1,551 lane-boundary paths that the lanes' scan_clk arcs
-  made look like crossings; entries are now listed, not yet judged) and ir
-  (two feed points in the die's old notch; regenerated, not yet judged).
-  Its remaining checks had not ended when this was written.
-- The lanes' scan outputs (`scan_out[0]` to `[39]`) have no func-mode
-  budget: one cycle from the far lanes to the west edge was missed by
-  121 ps at global route.
-- The top's core clock insertion is 763.2 ps against 650 ps (skew 85.1 ps
-  against 120 ps), in the flow's extracted timing of the final layout. The
-  trunk is drawn at the least width, since M6 and M7 have no double width,
-  and SLVT repeaters left the top's own tree behind the lanes
-  (`runs/elara_eom_ports_trunk.rst`).
-- Flat timing of the final layout (own script, flow's parasitics) misses
-  setup at SS by 198.9 ps on the monitor inputs, where the flat session
-  counts their budget from the lanes' rx registers and the top's
-  constraints from the port (design review R10), and hold at FF by 1.4 ps
-  (func) and 11.1 ps (shift) on paths not yet read.
-- The lane's core_clk skew is 60.02 ps against 60 ps.
-- The bench's twelve runs take about 100 s, over the 40 s aimed at.
+- The top is not signed off. Its whole run failed `sdc` and `constrained`:
+  the top's own chain outputs `scan_out[40]` to `[44]` had no func budget
+  entry (now added); the two endpoint rows had nothing under them (now
+  removed); the lanes' scan outputs `scan_out[0]` to `[39]` have no func
+  budget (one cycle of their chain's clock is met by 9 of 40 and missed by
+  up to 984.9 ps on the final layout, `runs/elara_eom-scan-out.rst`); and
+  the phase outputs in shift mode count from the `scan_clk` port, which
+  against the mean arrival at the top's registers gives a min of 0.597 ns
+  where 0 is asked.
+- Core clock insertion: the top 686.8 ps against 650 ps (flat, skew
+  56.8 ps against 120 ps), the lane 323.4 ps against 320 ps (own
+  measurements on the sign-off outputs).
+- Flat timing (own script, sign-off outputs) misses only on port paths
+  whose `at_mean_arrival` reference lands on a lane register in the flat
+  session: setup on `mon*` by 171.4 ps at SS (design review R10), hold by
+  2.1 ps (func, `scan_out[41]`) and 9.9 ps (shift, `scan_in[40]`) at FF.
+- The bench's twelve runs take 57 s at the top and 48 s at the lane, over
+  the 40 s aimed at.
 
-The figures below come from the runs recorded in `runs/` at commits
-8faf7fc and e6c64ff (lane layout and sign-off), 6eb83b6 (top layout),
-7890f9e (bench, mutants and coverage) and 857fd45 (own measurements).
+The figures come from the runs recorded in `runs/`: the lane's layout of
+commit 8faf7fc (rebuilt unchanged), and the top's layout and whole run
+(`elara_eom-signoff-whole-2`) of commit 47c22bc, with the own measurements
+on the sign-off outputs of both. The mutant and coverage figures are those
+of `doc/verification.rst` (commit 7890f9e); the same whole run passed both
+checks again, with 3 of the 30 drawn mutants surviving.
 
 ## RTL freeze
 
@@ -94,19 +98,19 @@ flows, constraints and the bench may still change.
 | --- | --- | --- | --- |
 | core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +34.4 ps, sign-off on the final layout | `runs/eom_lane-signoff.rst` |
 | Hold at FF, lane | met at sign-off | +12.5 ps, sign-off, both modes | `runs/eom_lane-signoff.rst` |
-| core_clk setup and hold, top | met at sign-off | +0.5 ps and +14.9 ps in the flow's extracted timing after the ECO; no sign-off yet | `runs/elara_eom_routed.rst` |
-| Crossing and reset bounds | 600 ps | met; raw reset to lane 7 +188.7 ps (flow, extracted) | `runs/elara_eom_ports_trunk.rst` |
+| core_clk setup and hold, top | met at sign-off | +20.1 ps and +21.3 ps, sign-off, both modes | `runs/elara_eom-signoff-whole.rst` |
+| Crossing and reset bounds | 600 ps | met (sign-off crossings and slack); raw reset to lane 7 +188.7 ps (flow, extracted, earlier layout) | `runs/elara_eom_ports_trunk.rst` |
 | Throughput | 4 hits a lane word | 4.0 (bench workload run) | `signoff run --only bench` |
 | Hits lost or duplicated with 8 words of skew and the ppm spread | none | none, every bin of every lane (bench run `test=accept`) | `doc/verification.rst` |
 | Lane size | about 36,000 instances | 37,987 cells at `N_BINS` = 32 | lane sign-off figures |
 | Partition utilization | 62% after routing | 61.2% | `runs/eom_lane-signoff.rst` |
-| Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 313.1 ps, rx 246.7 ps, skew 60.02 ps | `runs/eom_lane-clock-tree.rst` |
-| Top core clock | insertion 650 ps, skew 120 ps | 763.2 ps, 85.1 ps (flow, extracted, final layout) | `runs/elara_eom_ports_trunk.rst` |
-| Gray pointer bit-to-bit skew | 200 ps | 18.6 ps write, 3.2 ps read (lane trial layout) | `make measure-eom_lane` |
+| Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 323.4 ps, rx 251.2 ps, skew 14.1 ps and 8.1 ps (own measurement, sign-off outputs) | `make measure-eom_lane` |
+| Top core clock | insertion 650 ps, skew 120 ps | 686.8 ps, 56.8 ps (own flat measurement, sign-off outputs) | `make measure-elara_eom` |
+| Gray pointer bit-to-bit skew | 200 ps | 19.1 ps write, 15.2 ps read (lane sign-off outputs) | `make measure-eom_lane` |
 | Top channels | at most 10 um | 8.046 um between lanes, 8.100 um under the PLL | `make measure-elara_eom` |
-| SLVT share | at most 35% of cells | 13.4% (lane), 9.7% (top, clock stage) | `make measure-eom_lane` |
+| SLVT share | at most 35% of cells | 12.9% (lane), 24.3% (top), sign-off layouts | `make measure-eom_lane`, `make measure-elara_eom` |
 | Spilled carry written | within 8 core cycles | 3 edges in the lane plus 4 in the top (5 for lanes 5 to 7), asserted in every bench run | `doc/lane.rst`, `doc/top.rst` |
-| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.19% (sign-off); top open | `runs/eom_lane-signoff.rst` |
+| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.19%, top 1.69% (sign-off); summed 0.414% VDD, 0.428% VSS | `make measure-elara_eom` |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 95%, lane 90% and 90% | `doc/verification.rst` |
 | Coverage | 90% of lines and branches | 99.1% and 98.2% | `doc/verification.rst` |
 
