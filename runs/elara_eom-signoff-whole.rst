@@ -1,6 +1,38 @@
 elara_eom whole sign-off runs
 =============================
 
+``elara_eom-signoff-whole-3``
+-----------------------------
+
+::
+
+    signoff run signoff/elara_eom.toml -j 12 --record --out build/signoff/elara_eom
+
+on the same layout as ``elara_eom-signoff-whole-2`` below, with the
+configuration and pending list of commit 60779f3 (the endpoint rows
+removed, a func-mode ``[[timing.port]]`` entry for the scan outputs, the
+phase outputs' shift row). 91 minutes.
+
+.. code-block:: text
+
+   PASS  (27 checks, as in the run below; slack +20.1 ps setup, +21.3 ps hold)
+   OPEN  constrained  18 of 19 items passed, 4557 s
+           fail output_delay/func: 40 outputs have no set_output_delay: scan_out[0], scan_out[10], ... [open: ...]
+   FAIL  sdc          30 of 32 items passed, 4557 s
+           fail output_delay/func: scan_out[40], scan_out[41], scan_out[42] and 2 more: [0, 0] ns against the mean clock arrival at SS (max above 0)
+           fail output_delay/shift: phase0_code[0], phase0_code[1], phase0_code[2] and 45 more: [0.597, 1.137] ns against the mean clock arrival at SS (min at most 0, max at least 0.54) [open: ...]
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL elara_eom (not signed off): 27 passed; failed: sdc; open: constrained; not applicable: frozen, antenna, rebuilt, faults, record
+
+The endpoint rows are gone and ``constrained`` is open only on the lanes'
+scan outputs. The new entry gives ``scan_out[40]`` to ``[44]`` a budget of
+[0, 0] ns, which is what the constraints give them (a whole cycle), but the
+command wants a max above 0: a func budget of zero is no budget. The
+specification sets none for the scan ports, so the item is listed in the
+pending list with that reason (added after this run, so no run has judged
+it). With it, every failing item of this run stands on the pending list; the
+run's own verdict stays FAIL, since the row came after it.
+
 ``elara_eom-signoff-whole-2``
 -----------------------------
 

@@ -58,3 +58,4 @@ elara_eom-eco-5,elara_eom,final after ECO (extracted; scan_clk idle in func mode
 elara_eom-scan-out-1,elara_eom,lane scan outputs against a one-cycle func budget (elara_eom-eco-5),-984.9,,,,,,elara_eom-scan-out.rst
 elara_eom-signoff-whole-2,elara_eom,whole sign-off with record (elara_eom-eco-5),20.1,0.0,21.3,,0,,elara_eom-signoff-whole.rst
 eom_lane-signoff-9,eom_lane,whole sign-off on a rebuilt lane (eom_lane-eco-2 rebuilt),34.4,0.0,12.5,,0,6475.0,eom_lane-signoff-whole.rst
+elara_eom-signoff-whole-3,elara_eom,whole sign-off with record (elara_eom-eco-5; configuration of 60779f3),20.1,0.0,21.3,,0,,elara_eom-signoff-whole.rst

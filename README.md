@@ -31,9 +31,9 @@ Closed:
   +34.4 ps at SS and hold +12.5 ps at FF in both modes, DRC and LVS clean,
   IR drop 0.19% against its 0.5% share, gate-level simulation,
   equivalence, crossings, power, coverage and mutants.
-- The top's whole run with `--record` on its final layout
-  (`elara_eom-signoff-whole-2`, `runs/elara_eom-signoff-whole.rst`) passed
-  27 checks: slack in both modes at SS, TT and FF (setup +20.1 ps, hold
+- The top's whole runs with `--record` on its final layout
+  (`elara_eom-signoff-whole-2` and `-3`, `runs/elara_eom-signoff-whole.rst`)
+  passed 27 checks: slack in both modes at SS, TT and FF (setup +20.1 ps, hold
   +21.3 ps), DRC, LVS, IR drop (1.69% at its own feed points, limit
   2.5%), power (163.9 mW at TT), crossings, clocks, electrical (536 port
   buffers), routing, grid, levels, goals, equivalence, bench, coverage,
@@ -58,15 +58,18 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- The top is not signed off. Its whole run failed `sdc` and `constrained`:
-  the top's own chain outputs `scan_out[40]` to `[44]` had no func budget
-  entry (now added); the two endpoint rows had nothing under them (now
-  removed); the lanes' scan outputs `scan_out[0]` to `[39]` have no func
+- The top is not signed off. Its last whole run (`elara_eom-signoff-whole-3`,
+  same layout, `runs/elara_eom-signoff-whole.rst`) passed the same 27
+  checks and ended `SIGNOFF FAIL` on two items: `constrained` is open only
+  on the lanes' scan outputs `scan_out[0]` to `[39]`, which have no func
   budget (one cycle of their chain's clock is met by 9 of 40 and missed by
   up to 984.9 ps on the final layout, `runs/elara_eom-scan-out.rst`); and
-  the phase outputs in shift mode count from the `scan_clk` port, which
-  against the mean arrival at the top's registers gives a min of 0.597 ns
-  where 0 is asked.
+  `sdc` fails on the top's own chain outputs `scan_out[40]` to `[44]`,
+  whose func budget of a whole cycle ([0, 0] ns) the command does not take
+  as a budget, and on the phase outputs in shift mode, which count from the
+  `scan_clk` port and so read a min of 0.597 ns against the mean arrival at
+  the top's registers where 0 is asked. Each is a pending row; the first of
+  the `sdc` rows was added after the run.
 - Core clock insertion: the top 686.8 ps against 650 ps (flat, skew
   56.8 ps against 120 ps), the lane 323.4 ps against 320 ps (own
   measurements on the sign-off outputs).
