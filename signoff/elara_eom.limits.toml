@@ -66,3 +66,7 @@ macro_mw.fakeram7_256x256 = 5.0    # the result table
 figure = "bench_hits_per_word"     # FIGURE hits_per_word from the sustained workload run
 min = 4.0
 max = 4.0
+
+[[goal]]
+figure = "die_area_um2"            # bounding box of the L outline: 812.16 x 265.68 um, the PLL notch included
+max = 215800

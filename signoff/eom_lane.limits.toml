@@ -29,3 +29,7 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+[[goal]]
+figure = "die_area_um2"            # the partition outline at 62% utilization: 93.906 x 118.26 um
+max = 11110
