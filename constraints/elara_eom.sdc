@@ -87,8 +87,9 @@ set_output_delay {*}[at_mean_arrival $apb_clock] -min 0 $apb_outputs
 # The top has no rx_clk registers: every mon and phase port runs through its
 # buffer to its lane's pin, whose own constraints time it against the lane's
 # rx_clk pin. In shift mode the phase outputs count from the scan_clk port,
-# since the lanes take scan_clk from there on a branch of their own, well
-# ahead of the top's registers. The monitor inputs keep the top's registers
+# as in func mode they count from their rx_clk port, since the lanes take
+# scan_clk from there on a branch of their own, well ahead of the top's
+# registers. The monitor inputs keep the top's registers
 # as their reference in shift, as the lanes' flip-flops take their scan
 # inputs there.
 foreach lane $lane_numbers {
@@ -111,15 +112,20 @@ if {$mode ne "shift"} {
     set_case_analysis 0 [get_ports {scan_in[*]}]
 }
 
-# In functional mode the top's own chains (scan_out[40] to [44]) get the
-# whole cycle of their clock (an output delay of 0). The lanes' chains get
-# no functional budget: from the far lanes the one-cycle path to the west
-# edge missed by up to 121 ps at global route.
+# In functional mode a gate at the end of every chain, the lanes' and the
+# top's own, holds its scan output at 0 while scan_mode is 0, so no path
+# reaches these ports. They still get an output budget, so that every output
+# is constrained: chain 44 that of the APB outputs, since it runs on apb_clk,
+# and the others that of the lanes' core_clk outputs.
 if {$mode ne "shift"} {
-    set top_core_outputs [get_ports {scan_out[40] scan_out[41] scan_out[42] scan_out[43]}]
-    set_output_delay {*}[at_mean_arrival $core_clock] -max 0 $top_core_outputs
-    set_output_delay {*}[at_mean_arrival $core_clock] -min 0 $top_core_outputs
-    set_output_delay {*}[at_mean_arrival $apb_clock] -max 0 [get_ports {scan_out[44]}]
+    set core_scan_outputs {}
+    for {set chain 0} {$chain < 44} {incr chain} {
+        lappend core_scan_outputs "scan_out\[$chain\]"
+    }
+    set core_scan_outputs [get_ports $core_scan_outputs]
+    set_output_delay {*}[at_mean_arrival $core_clock] -max 354.5 $core_scan_outputs
+    set_output_delay {*}[at_mean_arrival $core_clock] -min 0 $core_scan_outputs
+    set_output_delay {*}[at_mean_arrival $apb_clock] -max 2750 [get_ports {scan_out[44]}]
     set_output_delay {*}[at_mean_arrival $apb_clock] -min 0 [get_ports {scan_out[44]}]
 }
 if {$mode eq "shift"} {

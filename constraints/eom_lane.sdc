@@ -72,10 +72,11 @@ set_output_delay {*}[at_mean_arrival $core_clock] -max $core_budget $top_outputs
 set_output_delay {*}[at_mean_arrival $core_clock] -min 0 $top_outputs
 
 # Scan port
-# In functional mode the scan clock and inputs are held idle. The scan
-# outputs then show the last flip-flop of each chain, which the top reads
-# only in shift mode, so they get the budget of the other outputs of their
-# chain's clock: chains 0 to 3 run on core_clk and chain 4 on rx_clk.
+# In functional mode the scan clock and inputs are held idle, and a gate at
+# the end of each chain holds its scan output at 0 while scan_mode is 0, so
+# no path reaches these ports. They keep the budget of the other outputs of
+# their chain's clock all the same: chains 0 to 3 run on core_clk and chain 4
+# on rx_clk.
 if {$mode ne "shift"} {
     set_case_analysis 0 [get_ports {scan_clk scan_in[*]}]
     set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]

@@ -502,6 +502,12 @@ Scan
 The lane has five chains. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the
 chains of the core clock tree and chain 4 is the chain of the rx clock tree.
 The chains are stitched after placement, so the RTL ties ``scan_out`` low.
+The stitching step ends each chain in an AND gate with ``scan_mode``, placed
+beside the chain's last flip-flop, so ``scan_out`` stays low whenever
+``scan_mode`` is low, as the RTL gives it. In func mode nothing toggles at
+these ports and no functional path ends there. In scan mode the gate passes
+the chain, and each chain inverts its data once per flip-flop, since the scan
+flip-flops have only an inverted output.
 
 Assertions
 ----------

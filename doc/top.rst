@@ -488,4 +488,7 @@ Scan
 ``5i + k`` of the top's ports is connected to chain k of lane i, and chains
 40 to 44 belong to the top's own flip-flops. The chains are stitched after
 placement, so ``scan_out[44:40]`` is tied low in the RTL, the lanes tie
-their own ``scan_out`` low, and ``scan_in[44:40]`` is unused there.
+their own ``scan_out`` low, and ``scan_in[44:40]`` is unused there. The
+stitching step ends each of the top's chains in an AND gate with
+``scan_mode``, as it does in the lane (:doc:`lane`), so every ``scan_out``
+port is low while ``scan_mode`` is low.

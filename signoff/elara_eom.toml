@@ -39,12 +39,15 @@ input_ns = [0.0, 0.48]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
+# The phase outputs count from the scan_clk port in shift mode, as they
+# count from their rx_clk port in func mode
 [[timing.port]]
 name = "phase*"
 modes = ["shift"]
 output_ns = [0.0, 0.54]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
+against = "pin"
 
 [[timing.port]]
 name = "*rst*n*"
@@ -61,14 +64,19 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
-# In func mode the top's own chains end at scan_out[40] to [44], which keep
-# a whole cycle of their clock (an output delay of 0 from the mean arrival,
-# as for the top's other outputs). The lanes' scan outputs have no func
-# budget (signoff/pending).
+# In func mode a gate holds every scan output at 0, so no path reaches
+# them; they take the budget of an output of their chain's clock
+[[timing.port]]
+name = "scan_out[44]"
+modes = ["func"]
+output_ns = [0.0, 2.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.3545]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 

@@ -11,6 +11,8 @@ proc stitch_scan_chains {plan report args} {
         -sync {\.stage\[0\]}
         -lockup DLLx1_ASAP7_75t_R
         -scan_ports {scan_clk scan_mode scan_en}
+        -output_hold scan_mode
+        -output_gate AND2x2_ASAP7_75t_R
     } $args]
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -135,6 +137,12 @@ proc stitch_scan_chains {plan report args} {
                 set previous [list $inst $tree]
             }
         }
+
+        # Hold the scan output at 0 outside scan mode
+        # The port then keeps the RTL's tie-off in func mode, so nothing
+        # toggles there and no functional path ends at it.
+        set net [scan_output_gate $block $index $net [lindex $previous 0] \
+            [dict get $options -output_gate] [dict get $options -output_hold]]
         scan_drive_output $block scan_out\[$index\] $net
 
         set trees [join [lmap part $parts {lindex $part 0}] ,]
@@ -445,6 +453,34 @@ proc scan_port_net {block name} {
         $bterm connect $net
     }
     return $net
+}
+
+# Gate the chain's last net with a held port, beside the last flip-flop
+# The gate reads the port's own buffer where placement gave it one.
+proc scan_output_gate {block index net near master_name hold_port} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "scan: no cell $master_name for the output gates"
+    }
+    set hold_net [scan_port_net $block $hold_port]
+    set loads [lmap iterm [$hold_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set hold_net [$iterm getNet]
+            }
+        }
+    }
+    set name scan_out_gate_$index
+    set gate [odb::dbInst_create $block $master $name]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $hold_net
+    set output [odb::dbNet_create $block ${name}_y]
+    [$gate findITerm Y] connect $output
+    set box [$near getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+    return $output
 }
 
 # Drive a scan output from the chain's last net in place of its tie-off
