@@ -80,6 +80,13 @@ load_ff = 3.0
 [routing]
 top_supply_layer = "M5"
 
+# Power is judged on the top's sustained workload, over its dwell, with every
+# lane counting at its full word rate and APB at the 5 ns of func mode
+[power]
+workload = "+test=accept +workload +seed=1 +apb_ns=5"
+from_ns = "dwell_start_ns"
+to_ns = "dwell_end_ns"
+
 # The lane's bench is the top's, so its memories need their models here too
 [[macro]]
 name = "fakeram_256x128"

@@ -39,10 +39,66 @@ detailed_placement
 # Price clock wires as M5
 set_wire_rc -clock -layer M5
 
-# Build the core_clk and rx_clk trees in LVT
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Build the core_clk and rx_clk trees in SLVT
+# SLVT buffers take about a sixth off each level, and the lane's cells stay
+# well below the SLVT share that the specification allows.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set max_skew 60
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L -max_skew $max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL -max_skew $max_skew
+
+proc driven_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "clock: [$inst getName] drives no net"
+}
+
+# Drive each clock mux from the tree's first buffer
+# The tree builder puts a root and a leaf buffer on the net from the port to
+# the mux beside it, which only delay every sink. The root buffer stays as
+# the port's own buffer, and the leaf buffers go (about 25 ps at SS).
+foreach port {core_clk rx_clk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set roots [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $roots] != 1 || ![string match clkbuf* [[lindex $roots 0] getName]]} {
+        error "clock: $port drives [lmap inst $roots {$inst getName}], not one tree buffer"
+    }
+    set root_net [driven_net [lindex $roots 0]]
+    set buffers {}
+    set loads {}
+    set nets [list $root_net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match clkbuf* [$inst getName]]} {
+                lappend buffers $inst
+                lappend nets [driven_net $inst]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    set load_insts [lsort -unique [lmap iterm $loads {[$iterm getInst] getName}]]
+    if {[llength $load_insts] != 1 || [llength $buffers] > 4} {
+        error "clock: $port reaches [llength $buffers] buffers and $load_insts ahead of its mux"
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    foreach inst $buffers {
+        set net [driven_net $inst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    puts "clock: $port drives $load_insts through [[lindex $roots 0] getName], [llength $buffers] tree buffers removed"
+}
 
 # Read the constraints again on the built tree, in both modes
 # The port budgets then count from the registers' mean clock arrival.
