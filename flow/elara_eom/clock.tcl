@@ -25,6 +25,13 @@ set core_root [output_net $core_mux]
 set apb_root [output_net $apb_mux]
 puts "clock: core root [$core_root getName] after [$core_mux getName], apb root [$apb_root getName] after [$apb_mux getName]"
 
+# Make the core scan mux SLVT
+# Synthesis gave it an RVT cell, which took 98 ps on the trunk's slew.
+set mux_master [[$core_mux getMaster] getName]
+regsub {_(R|L)$} $mux_master _SL fast_master
+$core_mux swapMaster [[ord::get_db] findMaster $fast_master]
+puts "clock: [$core_mux getName] from $mux_master to $fast_master"
+
 # Take the memories off the register tree
 # The tree builder puts memories and hardened blocks on one macro tree of
 # their own, which clocked the memories well before the registers, so they
@@ -40,7 +47,8 @@ foreach inst [concat [instances_of fakeram_256x128] [instances_of fakeram7_256x2
 puts "clock: [llength $memory_clocks] memory clock pins held back"
 
 # Build the core clock trunk
-# An H-tree from the west edge: repeaters along the channel above the lanes
+# The trunk and the top's register tree are SLVT, which takes about 55 ps
+# off the lanes' pins. An H-tree from the west edge: repeaters along the channel above the lanes
 # to the middle of the lane row, then halves, pairs and the lanes' pins, so
 # that every lane's pin lies as far from the port as the last one. The
 # scan mux of the top's own tree moves to the middle and takes its clock
@@ -52,14 +60,14 @@ set trunk {}
 set level {}
 foreach {west east} $lane_pins {
     set x [expr {([lindex [pin_centre $west] 0] + [lindex [pin_centre $east] 0]) / 2}]
-    lappend level [list $x [place_buffer BUFx12f_ASAP7_75t_L core_pair [list $west $east] $x $trunk_y]]
+    lappend level [list $x [place_buffer BUFx12f_ASAP7_75t_SL core_pair [list $west $east] $x $trunk_y]]
 }
 while {[llength $level] > 1} {
     set upper {}
     foreach {west east} $level {
         set x [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
         set loads [list [input_iterm [lindex $west 1]] [input_iterm [lindex $east 1]]]
-        lappend upper [list $x [place_buffer BUFx16f_ASAP7_75t_L core_branch $loads $x $trunk_y]]
+        lappend upper [list $x [place_buffer BUFx16f_ASAP7_75t_SL core_branch $loads $x $trunk_y]]
         lappend trunk [lindex $west 1] [lindex $east 1]
     }
     set level $upper
@@ -72,7 +80,7 @@ set hops [expr {int(ceil($root_x / 130.0))}]
 set next $root
 for {set hop [expr {$hops - 1}]} {$hop >= 0} {incr hop -1} {
     set x [expr {$hop ? $root_x * $hop / $hops : 3.0}]
-    set next [place_buffer BUFx16f_ASAP7_75t_L core_run [list [input_iterm $next]] $x $trunk_y]
+    set next [place_buffer BUFx16f_ASAP7_75t_SL core_run [list [input_iterm $next]] $x $trunk_y]
     lappend trunk $next
 }
 
@@ -122,24 +130,35 @@ call_hook net_layers $trunk_nets M6-M7
 set scan_net [$top findNet scan_clk]
 set mux_feeds [lsearch -all -inline -glob [lmap inst [repeater_tree $scan_net] {$inst getName}] scan_mux_feed*]
 set scan_buffers [lsearch -all -inline -not -glob [lmap inst [repeater_tree $scan_net] {$inst getName}] scan_mux_feed*]
-if {[llength $scan_buffers]} {
-    remove_buffers $scan_buffers
-}
+# Take the placement's buffers out by hand: remove_buffers keeps one that
+# the port drives alone.
 unset_dont_touch $mux_feeds
+foreach name $scan_buffers {
+    set inst [$top findInst $name]
+    set input_net [[input_iterm $inst] getNet]
+    set output [output_net $inst]
+    foreach iterm [net_loads $output] {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
 lassign [chain_over_lanes $scan_net $lanes scan_clk BUFx12f_ASAP7_75t_L scan_repeater [expr {$lane_top + 4.5}]] scan_repeaters scan_nets
 set_dont_touch $mux_feeds
 call_hook net_layers $scan_nets M6-M7
 
 # Build the register trees of the core and APB roots
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set max_skew 40
 clock_tree_synthesis -clk_nets [list [$core_root getName] [$apb_root getName]] -buf_list $clock_buffers \
-    -root_buf BUFx16f_ASAP7_75t_L -max_skew $max_skew
+    -root_buf BUFx16f_ASAP7_75t_SL -max_skew $max_skew
 report_cts -out_file $build_dir/reports/clocked_cts.txt
 
 # Hang each memory beside the nearest register of the tree
-# A copy of that register's leaf buffer, fed from the same net, drives the
-# memory's clock pin, so the memory sees about the register's arrival.
+# A strong buffer on that register's leaf net drives the memory's clock pin,
+# so the memory sees about the register's arrival. A copy of the leaf
+# buffer itself, often a BUFx4, took 78 ps to drive the memory's pin.
 set register_pins {}
 foreach iterm [clock_sinks $core_root] {
     if {![[[$iterm getInst] getMaster] isBlock]} {
@@ -160,29 +179,32 @@ foreach iterm $memory_clocks {
     }
     set leaf [[[$nearest getNet] getFirstOutput] getInst]
     $iterm connect [[input_iterm $leaf] getNet]
-    set buffer [place_buffer [[$leaf getMaster] getName] memory_clock [list $iterm] $x $y]
+    set buffer [place_buffer BUFx12f_ASAP7_75t_SL memory_clock [list $iterm] $x $y]
     puts "clock: [iterm_name $iterm] beside [iterm_name $nearest], [format %.1f $nearest_distance] um away"
 }
 detailed_placement
 
 # Balance the top's tree against the lanes' registers
 # A lane's registers see its pin's arrival plus the tree delay that its
-# timing view gives. Delay cells ahead of the scan mux bring the mean of the
-# top's registers and memories to the mean of the lanes' registers, or, if
-# the top's tree is the later one, ahead of the middle repeater of the lane
-# row, which drives the long halves itself.
+# timing view gives. Delay cells ahead of the scan mux bring the top's
+# registers and memories towards the lanes' registers, or, if the top's
+# tree is the later one, cells ahead of the middle repeater of the lane row
+# bring the lanes towards the top. The earlier side moves by the gap between
+# the means, but never so far that its latest sink passes the other side's
+# latest, since that sink sets the insertion and the skew across the block
+# has room for the rest.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set lane_lib [dict get $lane_libs slow]
-set shortfall [expr {[mean [lane_arrivals $lane_pins $lane_lib]] - [mean [tree_arrivals $core_root]]}]
-puts "clock: top registers [format %.1f $shortfall] ps ahead of the lanes' registers"
-if {$shortfall > 0} {
+set aim [balance_aim [tree_arrivals $core_root] [lane_arrivals $lane_pins $lane_lib]]
+puts "clock: top registers to move [format %.1f $aim] ps towards the lanes' registers"
+if {$aim > 0} {
     set delayed $mux_pins
 } else {
     set delayed [list [input_iterm $root]]
 }
 set watched [iterm_name [lindex $delayed 0]]
-set target [expr {[clock_arrival $watched] + abs($shortfall)}]
+set target [expr {[clock_arrival $watched] + abs($aim)}]
 set delay_cells {}
 while {[clock_arrival $watched] < $target - 8.0 && [llength $delay_cells] < 30} {
     set cell [place_buffer BUFx4_ASAP7_75t_L core_delay $delayed $root_x [expr {$trunk_y + 1.5}]]

@@ -20,9 +20,9 @@ set apb_root [tree_root {^u_apb_reset\.u_sync\.}]
 set lane_pins [lmap entry [indexed_instances eom_lane {u_lane\\?\[([0-9]+)\\?\]}] {[lindex $entry 1] findITerm core_clk}]
 set lane_lib [dict get $lane_libs slow]
 report_clock_figures $build_dir/reports/routed_trees_extracted.txt $core_root $apb_root $lane_pins $lane_lib
-set shortfall [expr {[mean [lane_arrivals $lane_pins $lane_lib]] - [mean [tree_arrivals $core_root]]}]
+set shortfall [balance_aim [tree_arrivals $core_root] [lane_arrivals $lane_pins $lane_lib]]
 set delays [expr {int(round(abs($shortfall) / 25.0))}]
-puts "eco: top registers [format %.1f $shortfall] ps ahead of the lanes' registers, $delays delay cells"
+puts "eco: top registers to move [format %.1f $shortfall] ps towards the lanes' registers, $delays delay cells"
 global_route -start_incremental
 if {$delays > 0} {
     set trunk_cells {}

@@ -74,8 +74,18 @@ proc repeater_tree {net} {
 }
 
 # Latest rising clock arrival in ps at a pin, from the slow corner
+# The pin's arrival property takes the latest over both modes, where the top's
+# registers see scan_clk later than core_clk, so the arrival is read from
+# report_arrival, which lists each clock, for the functional clocks alone.
 proc clock_arrival {pin} {
-    return [get_property [get_pins $pin] arrival_max_rise]
+    with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
+    set latest -Inf
+    foreach line [split $text \n] {
+        if {[regexp {^\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $line -> clock late] && $clock ne "scan_clk"} {
+            set latest [expr {max($latest, $late)}]
+        }
+    }
+    return $latest
 }
 
 # Clock tree delay in ps inside a macro's clock pin, from its timing view,
@@ -122,6 +132,19 @@ proc mean {values} {
         set sum [expr {$sum + $value}]
     }
     return [expr {$sum / max(1, [llength $values])}]
+}
+
+# Move of the top's tree towards the lanes' registers, in ps: positive
+# delays the top's tree, negative the lanes. The earlier side moves by the
+# gap between the means, at most until its latest sink meets the other
+# side's latest.
+proc balance_aim {top_arrivals lane_arrivals} {
+    set means [expr {[mean $lane_arrivals] - [mean $top_arrivals]}]
+    set latest [expr {[tcl::mathfunc::max {*}$lane_arrivals] - [tcl::mathfunc::max {*}$top_arrivals]}]
+    if {$means > 0} {
+        return [expr {max(0.0, min($means, $latest))}]
+    }
+    return [expr {min(0.0, max($means, $latest))}]
 }
 
 # Drive a net's loads by a chain of repeaters, one above each lane's pin
@@ -179,7 +202,7 @@ proc lane_arrivals {lane_pins lib_file} {
     foreach iterm $lane_pins {
         set pin [get_pins [iterm_name $iterm]]
         set slew [get_property $pin slew_max]
-        lappend arrivals [expr {[get_property $pin arrival_max_rise] + [internal_insertion $lib_file [[$iterm getMTerm] getName] $slew]}]
+        lappend arrivals [expr {[clock_arrival [iterm_name $iterm]] + [internal_insertion $lib_file [[$iterm getMTerm] getName] $slew]}]
     }
     return $arrivals
 }
