@@ -426,6 +426,90 @@ whose stopped clock had left its tags 11,800 words behind the others. The
 bench now puts such a lane's tags level with the others before the next
 sweep.
 
+Acceptance against the reference model
+--------------------------------------
+
+In the ``accept`` run the 200 ppm between the fastest and the slowest lane
+moves them by only 0.2 words over its 1,024 slots. The ``accept_long`` run
+holds a window long enough for the ppm offset to move the lanes by whole
+words, and its histograms and result rows are compared with the Python
+reference model as well as with the bench's scoreboard. It is not one of
+the sign-off runs.
+
+The run measures one phase of all eight lanes, with ``HOLD`` set and a
+window of 12,288 slots of valid eye words. The lanes run from -100 to +100
+ppm in equal steps, so the fastest and the slowest drift 2.46 words apart
+within the window. Their first tags lie 8, 6, 3 and 1 words behind a middle
+lane and 3, 6 and 8 words ahead of it. The slowest lane is the one furthest
+behind and the fastest the one furthest ahead, so their windows end about 18
+words apart. The start tag lies 6,100 to 7,200 slots before the tag wraps
+from 0xFFFF to 0, inside the window. The bin table is left out, because its
+flat floor closes every eye and the result rows would then carry no contour.
+
+With ``+dump`` the bench prints the dump as lines headed ``DUMP`` and a file
+name, since the bench writes no file itself. The comparison splits them into
+these files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``run.txt``
+     - The seed, ``N_BINS``, ``DWELL_WORDS``, ``SETTLE_WORDS``, the phase,
+       the bank and the BER targets, and for each lane its offset in ppm, its
+       rx period and the slot, tag and code of its ``phase<i>_load``.
+   * - ``words_lane<i>.txt``
+     - Every word that lane i drove, with its slot and tag, from before the
+       phase command to past the end of the window.
+   * - ``histogram.txt``
+     - Every row of every lane's held bank, as read through the histogram
+       window.
+   * - ``results.txt``
+     - Each lane's result row and its ``ROW_VALID`` bit.
+
+Each file ends with its count of lines. ``scripts/accept_compare.py`` uses
+none of the bench's stimulus. It forms the start tag from the applied tags
+and ``SETTLE_WORDS`` as the deskew does, takes each lane's ``DWELL_WORDS``
+words from the slot that carries the start tag, and passes them through the
+histogram model in ``model/eom_model.py`` and the fitter model in
+``model/fit.py``. It compares every bin of every lane and every result row,
+and prints the hits lost and duplicated in each lane. It also checks the
+conditions of the run in the dump: first tags at least 8 words on both sides
+of the middle lane, at least two words of drift, the wrap inside the window
+and every word valid. Any difference fails the comparison, and so does a
+dump file that is missing, empty, cut short or holds a line that does not
+parse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Target
+     - What it runs
+     - Output
+   * - ``make check-accept``
+     - ``+test=accept_long +seed=1 +dump`` in the four-state simulator with
+       4 threads, then the comparison. It fails if either fails. Give
+       another seed with ``ACCEPT_PLUSARGS``.
+     - ``build/accept/run/``
+   * - ``make check-accept-bad``
+     - The same on a copy of the RTL with
+       ``tests/faults/accept_lost_word.patch`` applied, whose elastic buffer
+       stores the word with tag 0 as invalid. It must fail.
+     - ``build/accept/bad/``
+
+On the RTL as it stands, ``check-accept`` passed with no hit lost or
+duplicated in any lane and every result row equal, for seeds 1, 2 and 7.
+``check-accept-bad`` failed, with 4 hits lost in each lane (``accept
+compare: FAIL, 32 hits lost and 0 duplicated, 3 result rows differ``), and
+the bench's own scoreboard failed the run too. The run simulates 76 us and
+took 20 to 31 s of wall time and 73 to 112 s of CPU time, on a machine with
+a load of about 3, and the comparison 1.5 s, so the check is short enough to run in CI.
+The same run also passed in the two-state simulator of the sign-off bench
+check, in 19 s, on another draw of the base tag.
+
 Mutants and coverage
 --------------------
 

@@ -462,6 +462,11 @@ package eom_tb_bench;
 
     static logic [RESULT_ROW_W-1:0] clean_row [MAX_PHASES][N_LANES];
 
+    // What the last checks read, for the dumps
+    static logic [HIST_ROW_W-1:0] held_rows [N_LANES][ROWS];
+    static logic [RESULT_ROW_W-1:0] result_rows [MAX_PHASES][N_LANES];
+    static logic [31:0] row_valid_read [8];
+
     // Compare the held bank of phase k with the model. The rows are read in
     // row order across the lanes, so that every lane is read while the next
     // phase accumulates in the other bank.
@@ -499,6 +504,7 @@ package eom_tb_bench;
         for (int lane = 0; lane < N_LANES; lane++) begin
           if (!lanes[lane]) continue;
           hist_read(lane, row, data);
+          held_rows[lane][row] = data;
           for (int j = 0; j < BINS_PER_ROW; j++) begin
             read_design_hits += longint'(data[32*j +: 32]);
             if (data[32*j +: 32] !== expected[lane][row][j]) begin
@@ -533,6 +539,7 @@ package eom_tb_bench;
       int row;
       for (int w = 0; w < 8; w++) begin
         reg_read(REG_ROW_VALID + 16'(4 * w), valid_bits[w]);
+        row_valid_read[w] = valid_bits[w];
       end
       for (int k = 0; k < sweep_phases; k++) begin
         phase = (sweep_first + k) % 32;
@@ -543,6 +550,7 @@ package eom_tb_bench;
             report_error($sformatf("ROW_VALID clear for phase %0d lane %0d", phase, lane));
           end
           result_read(row, data);
+          result_rows[k][lane] = data;
           want = expect_row[k][lane];
           mask = expect_mask[k][lane];
           if (phase_either[k][lane] && data[ROW_FLAGS +: 6] === 6'h0) begin
@@ -856,6 +864,160 @@ package eom_tb_bench;
         $display("FIGURE dwell_start_ns %0.1f", dwell_start);
         $display("FIGURE dwell_end_ns %0.1f", dwell_end);
       end
+    endtask
+
+    // Acceptance over a long window, with the driven words and the readback
+    // dumped for the reference model. The lanes run from -100 to +100 ppm, so
+    // they drift apart by more than two words in the window, and their first
+    // tags lie from 8 words behind to 8 words ahead of a middle lane. The
+    // slowest lane is the one furthest behind and the fastest the one furthest
+    // ahead, so that their windows end as far apart as the spread allows. The
+    // window crosses tag 0xFFFF and every word is valid. It holds eye words
+    // alone, since the bin table would close every eye, so that the fit gives
+    // real contours and every result row is compared too.
+    localparam longint LONG_DWELL = 12288;
+    localparam int LONG_SKEW [N_LANES] = '{-8, -6, -3, -1, 0, 3, 6, 8};
+
+    static real long_ppm [N_LANES];
+    static int long_loads [N_LANES];
+
+    static task test_accept_long();
+      int order [N_LANES];
+      logic [15:0] base;
+      real drift;
+      set_clocks(5.0);
+      shuffle(order);
+
+      // Put the start tag about half a window before tag 0
+      base = 16'(32'h10000 - 560 - LONG_DWELL / 2 - $urandom_range(1000, 0));
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        long_ppm[lane] = -100.0 + 200.0 * real'(order[lane]) / 7.0;
+        set_rx_ppm(lane, long_ppm[lane]);
+        first_tag[lane] = base + 16'(LONG_SKEW[order[lane]]);
+        progress($sformatf("lane %0d: %0.1f ppm, rx period %0.6f ns, first tag %0d words from the base", lane, long_ppm[lane],
+                           rx_period[lane], LONG_SKEW[order[lane]]));
+      end
+      drift = real'(LONG_DWELL) * (1.0 / (1.0 - 100.0e-6) - 1.0 / (1.0 + 100.0e-6));
+      progress($sformatf("window of %0d slots: the lanes at -100 and +100 ppm drift %0.2f words apart in it", LONG_DWELL, drift));
+      power_up();
+
+      set_stimulus(seed, PROFILE_EYE, 0);
+      plan_sweep(31, 1, LONG_DWELL, 8'hFF, 1'b1, 8'hFF);
+      read_valid_words = 0;
+      read_design_hits = 0;
+
+      // Go on after mismatches, so that the dumps are still printed and the
+      // comparison can count the hits lost.
+      error_limit = 1000;
+
+      // Trace the driven words from before the phase command
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        trace_count[lane] = 0;
+        long_loads[lane] = load_count[lane];
+      end
+      trace_on = 1'b1;
+      run_sweep();
+      trace_on = 1'b0;
+
+      check_long_window();
+      progress($sformatf("%0d hits counted by the design in %0d valid words", read_design_hits, read_valid_words));
+      if (read_design_hits != 4 * read_valid_words) begin
+        report_error("the design did not count four hits a word");
+      end
+      if ($test$plusargs("dump")) begin
+        print_dumps();
+      end else begin
+        progress("no +dump given, so no dump is printed");
+      end
+    endtask
+
+    // Check that the window crossed tag 0xFFFF and that the trace holds
+    // every lane's applied slot and window.
+    static task check_long_window();
+      longint applied;
+      longint first;
+      longint last;
+      if (16'(phase_start[0] + 16'(sweep_dwell - 1)) < phase_start[0]) begin
+        progress($sformatf("the window crossed tag 0xFFFF, %0d slots after its start tag 0x%04h", 32'h10000 - 32'(phase_start[0]),
+                           phase_start[0]));
+      end else begin
+        report_error($sformatf("the window from tag 0x%04h did not cross tag 0xFFFF", phase_start[0]));
+      end
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        applied = load_slot[lane][long_loads[lane] % LOAD_DEPTH];
+        first = phase_first_slot[0][lane];
+        last = first + sweep_dwell - 1;
+        if (load_count[lane] <= long_loads[lane] || applied < trace_first_slot[lane] ||
+            last >= trace_first_slot[lane] + longint'(trace_count[lane])) begin
+          report_error($sformatf("lane %0d: the trace of slots %0d to %0d misses the applied slot %0d or the window to slot %0d", lane,
+                                 trace_first_slot[lane], trace_first_slot[lane] + trace_count[lane] - 1, applied, last));
+        end
+      end
+    endtask
+
+    // Print the run's settings and applied tags, each lane's driven words,
+    // the held banks and the result rows as dump lines, each headed DUMP and
+    // the name of its file. The bench writes no file itself, so the
+    // comparison splits them into files. Each file ends with its count of
+    // lines, so that one cut short is seen.
+    static function void dump_line(input string file, input string text);
+      $display("DUMP %s %s", file, text);
+    endfunction
+
+    static task print_dumps();
+      int index;
+      int lines;
+      string file;
+      mon_word_t word;
+      file = "run.txt";
+      dump_line(file, $sformatf("test %s", test_name));
+      dump_line(file, $sformatf("seed %0d", seed));
+      dump_line(file, $sformatf("n_bins %0d", N_BINS));
+      dump_line(file, $sformatf("dwell %0d", sweep_dwell));
+      dump_line(file, $sformatf("settle %0d", sweep_settle));
+      dump_line(file, $sformatf("phase %0d", sweep_first));
+      dump_line(file, $sformatf("bank %0d", phase_bank[0]));
+      for (int k = 0; k < 4; k++) begin
+        dump_line(file, $sformatf("ber_target %0d %04h", k, ber_target[k]));
+      end
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        index = long_loads[lane] % LOAD_DEPTH;
+        dump_line(file, $sformatf("lane %0d ppm %0.3f period_ns %0.6f applied_slot %0d applied_tag %04h applied_code %0d", lane,
+                                  long_ppm[lane], rx_period[lane], load_slot[lane][index], load_tag[lane][index],
+                                  load_code[lane][index]));
+      end
+      dump_line(file, $sformatf("end %0d", 7 + 4 + N_LANES));
+
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        file = $sformatf("words_lane%0d.txt", lane);
+        dump_line(file, $sformatf("lane %0d", lane));
+        for (int i = 0; i < trace_count[lane]; i++) begin
+          word = trace_word[lane][i];
+          dump_line(file, $sformatf("%0d %04h %0d %0d %02h %08h", trace_first_slot[lane] + i, trace_tag[lane][i], word.valid,
+                                    word.prior, word.decision, word.sample));
+        end
+        dump_line(file, $sformatf("end %0d", trace_count[lane] + 1));
+      end
+
+      file = "histogram.txt";
+      lines = 0;
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        for (int row = 0; row < ROWS; row++) begin
+          dump_line(file, $sformatf("%0d %0d %08h %08h %08h %08h", lane, row, held_rows[lane][row][31:0], held_rows[lane][row][63:32],
+                                    held_rows[lane][row][95:64], held_rows[lane][row][127:96]));
+          lines++;
+        end
+      end
+      dump_line(file, $sformatf("end %0d", lines));
+
+      file = "results.txt";
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        index = sweep_first * 8 + lane;
+        dump_line(file, $sformatf("%0d %0d %0d %064h", lane, sweep_first, row_valid_read[index / 32][index % 32], result_rows[0][lane]));
+      end
+      dump_line(file, $sformatf("end %0d", N_LANES));
+      progress($sformatf("dumped the settings, %0d lanes' driven words, %0d histogram rows and %0d result rows", N_LANES, lines,
+                         N_LANES));
     endtask
 
     // Counter stress on lane 5, whose spills pass the extra register stage:
@@ -1944,6 +2106,7 @@ package eom_tb_bench;
       set_stimulus(seed, PROFILE_EYE, 0);
       case (test_name)
         "accept": test_accept();
+        "accept_long": test_accept_long();
         "collide": test_collide();
         "resets": test_resets();
         "rx_resets": test_rx_resets();

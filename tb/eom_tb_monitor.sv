@@ -62,6 +62,7 @@ module eom_tb_monitor #(
     mon_decision = word.decision;
     mon_prior = word.prior;
     mon_tag = eom_tb_pkg::tag_now(LANE, eom_tb_pkg::lane_slot[LANE]);
+    eom_tb_pkg::trace_slot(LANE, eom_tb_pkg::lane_slot[LANE], {mon_valid, mon_prior, mon_decision, mon_sample}, mon_tag);
   endtask
 
   initial begin

@@ -100,6 +100,16 @@ package eom_tb_pkg;
   bit jump_pending [N_LANES];
   logic [15:0] jump_tag [N_LANES];
 
+  // Driven words of a dump. While trace_on is set, each monitor keeps the
+  // words that it drives, with their slot numbers and tags, up to
+  // TRACE_DEPTH a lane.
+  localparam int TRACE_DEPTH = 16384;
+  bit trace_on;
+  int trace_count [N_LANES];
+  longint trace_first_slot [N_LANES];
+  mon_word_t trace_word [N_LANES][TRACE_DEPTH];
+  logic [15:0] trace_tag [N_LANES][TRACE_DEPTH];
+
   // run options and clocks
   localparam real NOMINAL_RX_MHZ = 830.08;
   string test_name;
@@ -186,6 +196,14 @@ package eom_tb_pkg;
     load_code[lane][index] = code;
     load_time[lane][index] = $realtime;
     load_count[lane]++;
+  endfunction
+
+  function automatic void trace_slot(input int lane, input longint slot, input mon_word_t word, input logic [15:0] tag);
+    if (!trace_on || trace_count[lane] >= TRACE_DEPTH) return;
+    if (trace_count[lane] == 0) trace_first_slot[lane] = slot;
+    trace_word[lane][trace_count[lane]] = word;
+    trace_tag[lane][trace_count[lane]] = tag;
+    trace_count[lane]++;
   endfunction
 
   function automatic logic [31:0] mix32(input logic [31:0] value);
