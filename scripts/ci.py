@@ -9,12 +9,15 @@ from pathlib import Path
 
 # Two tracks run side by side, each a list of make targets in order; a
 # bad-input target must fail. The function checks read only the sources, so
-# they share nothing with the layout track.
+# they share nothing with the layout track. The layout track takes most of
+# the cores, since the top's routing is the longest step.
 TRACKS = {
     "function": [
         ("function checks, lane", "check-function-eom_lane"),
         ("function checks and coverage, top", "check-function-elara_eom"),
         ("four-state reset simulation of the RTL", "check-reset-rtl"),
+        ("acceptance run against the reference model", "check-accept"),
+        ("acceptance run with a lost word", "check-accept-bad"),
     ],
     "layout": [
         ("flow to placement, lane", "place-eom_lane"),
@@ -22,6 +25,7 @@ TRACKS = {
         ("lane GDS", "gds-eom_lane"),
         ("lane views for the top", "views-eom_lane"),
         ("flow to placement, top, on the lane's views", "place-elara_eom"),
+        ("top clock trees, routing and ECO", "eco-elara_eom"),
         ("early sign-off, lane", "check-early-eom_lane"),
         ("early sign-off, top", "check-early-elara_eom"),
         ("floorplan and scan targets", "check-floorplan"),
@@ -32,6 +36,11 @@ TRACKS = {
         ("equivalence on a netlist with a swapped gate", "check-equiv-bad"),
         ("own measurements on planted faults", "measure-bad"),
     ],
+}
+
+TRACK_SETTINGS = {
+    "function": ["SIGNOFF_CORES=4", "SIM_THREADS=2"],
+    "layout": ["THREADS=10"],
 }
 
 lock = threading.Lock()
@@ -52,7 +61,7 @@ def run_track(name, steps, only, log_dir):
         say(f"ci: [{name}] {title} (make {target})")
         start = time.time()
         with open(log, "w") as out:
-            result = subprocess.run(["make", target], stdout=out, stderr=subprocess.STDOUT)
+            result = subprocess.run(["make", target] + TRACK_SETTINGS[name], stdout=out, stderr=subprocess.STDOUT)
         minutes = (time.time() - start) / 60
         expected = 1 if target.endswith("-bad") else 0
         if (result.returncode != 0) == bool(expected):
