@@ -116,3 +116,56 @@ Not checked
 The latency of the trees inside the top is not known until the top is
 built on the lane's views. The comparison of tree settings above was made
 without timing repair, and only at SS.
+
+Port buffers and SLVT trees
+---------------------------
+
+The top's core_clk insertion was 686.8 ps at SS against 650 ps on the
+sign-off outputs of ``elara_eom-signoff-whole-2``, so the lane's tree was
+taken down first. The slowest register of the lane's final layout showed
+where its time went::
+
+     8.5    8.5 ^ core_clk (in)
+    28.3   36.7 ^ clkbuf_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+    16.9   53.7 ^ clkbuf_leaf_1_core_clk/Y (BUFx6f_ASAP7_75t_L)
+    35.3   88.9 ^ _39522_/Y (OA222x2_ASAP7_75t_SL)
+    ...
+    34.6  340.6 ^ clkbuf_leaf_5__08560_/Y (BUFx6f_ASAP7_75t_L)
+
+The tree builder put a root and a leaf buffer between the port and the mux,
+which stands beside the pin, and built the tree below the mux of LVT
+buffers in up to eight levels. The clock stage now takes the leaf buffers
+out and keeps the root buffer as the port's own buffer (a first version took
+both out, and the sign-off's electrical check then failed on the bare
+clock ports: ``port_buffers: 2 ports meet logic with no buffer or pad
+between: core_clk, rx_clk``). The trees are built of SLVT buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, 5% derate, own probe on the final layout)
+     - LVT tree (eom_lane-eco-3)
+     - No port buffer (eom_lane-eco-4)
+     - Port buffer, SLVT tree (eom_lane-eco-5)
+   * - core_clk registers, earliest to latest
+     - 168.6 to 349.6 ps
+     - 260.1 to 273.5 ps
+     - 284.2 to 298.2 ps
+   * - rx_clk registers, earliest to latest
+     - 128.1 to 276.2 ps
+     - 195.5 to 204.3 ps
+     - 226.1 to 235.5 ps
+   * - Hold buffers, all (clock stage)
+     - 1,280
+     - 1,127
+     - 1,130
+   * - Hold buffers on the monitor inputs (worst port)
+     - 692 (17 on mon_sample[22])
+     - 662 (16 on mon_sample[22])
+     - 662 (16 on mon_sample[22])
+
+The LVT column's earliest registers come from the flow's mixed-corner
+report; its hold buffers were counted on a clock stage run with the old
+script on the same placement. The monitor inputs keep most of their
+padding, since their budget counts from the pin with a minimum of 0 and the
+rx tree still takes over 200 ps.

@@ -70,3 +70,51 @@ build/signoff/eom_lane`` (without ``--record``) then ended
 ``SIGNOFF PASS eom_lane: 27 passed``, with ``record`` passing 18 of 18
 items: every recorded figure within 2% of ``runs/signoff.csv`` (setup
 +34.4 ps, hold +12.5 ps). The top's ``levels`` check reads this run.
+
+New clock roots and the dwell workload (``eom_lane-signoff-10``)
+------------------------------------------------------------------
+
+The lane was rebuilt with one port buffer ahead of each clock mux and SLVT
+trees (``eom_lane-eco-5``, ``runs/eom_lane-clock-tree.rst``), and its
+configuration now takes power over the top's dwell with APB at 5 ns.
+``signoff run signoff/eom_lane.toml -j 4 --record --out
+build/signoff/eom_lane`` took 63 minutes beside the top's flow and ended
+``SIGNOFF PASS eom_lane: 27 passed``. A first run on the lane whose ports
+drove the muxes directly was stopped after ``electrical`` failed on
+``port_buffers: 2 ports meet logic with no buffer or pad between:
+core_clk, rx_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eom_lane-signoff-9``
+     - ``eom_lane-signoff-10``
+   * - Setup slack, SS
+     - +34.4 ps
+     - +28.9 ps
+   * - Hold slack, FF
+     - +12.5 ps
+     - +12.9 ps
+   * - Mean core_clk arrival at the port registers, SS
+     - 313.1 ps
+     - 263.5 ps
+   * - Mean rx_clk arrival, SS
+     - 246.7 ps
+     - 207.7 ps
+   * - clock_skew_ns
+     - not recorded
+     - 57.7 ps
+   * - Power (window)
+     - 2.54 mW (whole run)
+     - 20.89 mW (dwell)
+   * - IR drop, VDD
+     - 0.19%
+     - 0.33% (share 0.5%)
+   * - Cell area
+     - 6,475.0 um2
+     - 6,451.5 um2
+
+The power over the dwell is eight times the figure of the whole run, since
+the lane counts four hits a word on every word only inside the dwell. The
+lane's own drop stays inside its 0.5% share, so its grid is unchanged.

@@ -59,3 +59,7 @@ elara_eom-scan-out-1,elara_eom,lane scan outputs against a one-cycle func budget
 elara_eom-signoff-whole-2,elara_eom,whole sign-off with record (elara_eom-eco-5),20.1,0.0,21.3,,0,,elara_eom-signoff-whole.rst
 eom_lane-signoff-9,eom_lane,whole sign-off on a rebuilt lane (eom_lane-eco-2 rebuilt),34.4,0.0,12.5,,0,6475.0,eom_lane-signoff-whole.rst
 elara_eom-signoff-whole-3,elara_eom,whole sign-off with record (elara_eom-eco-5; configuration of 60779f3),20.1,0.0,21.3,,0,,elara_eom-signoff-whole.rst
+eom_lane-eco-3,eom_lane,final after ECO (LVT trees; rebuilt on a new machine),,,,,,,eom_lane-clock-tree.rst
+eom_lane-eco-4,eom_lane,final after ECO (SLVT trees; ports straight to the muxes),29.6,0.0,14.0,,,6498.1,eom_lane-clock-tree.rst
+eom_lane-eco-5,eom_lane,final after ECO (SLVT trees; one port buffer ahead of each mux),25.6,0.0,14.1,,,6495.5,eom_lane-clock-tree.rst
+eom_lane-signoff-10,eom_lane,whole sign-off with record (eom_lane-eco-5),28.9,0.0,12.9,,0,6451.5,eom_lane-signoff-whole.rst
