@@ -203,15 +203,16 @@ from the port as lane 7's pin does (about 750 um of wire).
    * - Part
      - Build
    * - Run
-     - LVT BUFx16f at most 130 um apart, from the port to the middle of
+     - SLVT BUFx16f at most 130 um apart, from the port to the middle of
        the lane row (x = 390 um), 3 um above the lanes
    * - Halves and pairs
-     - a BUFx16f at the middle and midway between each two pairs, and a
-       BUFx12f midway between the two lanes of each pair
+     - an SLVT BUFx16f at the middle and midway between each two pairs, and
+       an SLVT BUFx12f midway between the two lanes of each pair
    * - Top's own tree
-     - the top's scan mux stands at the middle and takes the run's end, and
-       the tree builder drives the top's registers from it; the memories'
-       clock pins hang on copies of the nearest register's leaf buffer
+     - the top's scan mux (an SLVT OA222) stands at the middle and takes the
+       run's end, and the tree builder drives the top's registers from it in
+       SLVT; each memory's clock pin hangs on an SLVT BUFx12f on the leaf
+       net of its nearest register
    * - Wires
      - M6 and M7 at twice the least spacing
 
@@ -219,16 +220,49 @@ The plan's double-width wire cannot be drawn: the width tables of M6 and M7
 allow 0.032 um, then 0.16 um and wider, and the router keeps any wider rule
 at the least width. The trunk therefore takes double spacing alone. The
 plan's BUFx24 repeaters were slower than BUFx16f on the extracted trunk,
-because of their input load. SLVT repeaters took about 55 ps off the lanes'
-pins, but the top's own tree, which hangs below the run's end, could not
-follow: the top's registers then came after the lanes' registers, and hold
-padding on the spill paths from the lanes cost 120 ps of setup after the
-ECO. The trunk therefore stays LVT.
+because of their input load.
 
 The top's registers are balanced to the lanes' registers by delay cells,
-either ahead of the top's scan mux or ahead of the middle repeater,
-once at the clock stage on estimated wires and again in the ECO on
-extracted wires.
+either ahead of the top's scan mux or ahead of the middle repeater, once at
+the clock stage on estimated wires and again in the ECO on extracted wires.
+The earlier side is moved by the gap between the two means, but never so
+far that its latest sink passes the other side's latest. The top's tree
+spreads wider than a lane's, so matching the means alone would put the
+top's latest sink, which sets the insertion, above every lane register.
+
+Clock insertion budget
+----------------------
+
+The specification allows 650 ps of core_clk insertion at SS, 60 ps of skew
+inside a partition and 120 ps across the block. The insertion is shared
+between the levels as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Budget
+     - Build
+   * - Trunk, port to the lanes' pins
+     - 320 ps
+     - the run, halves and pairs above
+   * - Lane tree, pin to the latest register
+     - 300 ps
+     - one port buffer ahead of the scan mux beside the pin, the clock gate
+       beside it, and an SLVT tree below
+   * - Margin
+     - 30 ps
+     -
+
+The lane's clock stage keeps the tree builder's root buffer as the port's
+own buffer and takes out the leaf buffer that it puts between that buffer
+and the mux, since the mux stands beside the pin. The skew figures in this
+document are the spread of the latest rising arrivals at SS, with the 5%
+late derate, over the registers and memory clock pins that the tree drives:
+the lane's own registers for a partition, and the top's registers, memories
+and every lane's registers for the block. The sign-off's clock_skew_ns is
+its own figure over the registers on port paths.
 
 Power grid
 ----------

@@ -14,7 +14,7 @@ partition, :doc:`top` for dwell control, read-modify-write, memories and
 APB, :doc:`fitter` for the fitter and fusion, and :doc:`floorplan` for the
 floorplan and power grid. :doc:`protocol` gives the model-checked bank
 ownership protocol, and :doc:`design_review` the faults found in the plan
-with the test or run that covers each.
+with the test or run that covers each. What a chip needs is in :doc:`integration`.
 
 Data flow
 ---------
