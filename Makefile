@@ -31,7 +31,7 @@ synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/floorplan.odb ;
 place-%: $(BUILD)/%/placed.odb ;
 check-%: $(BUILD)/%/placed.def
-	$(PYTHON) scripts/check_layout.py --block $* --def $<
+	$(PYTHON) scripts/check_layout.py --block $* --def $< --stage placed
 picture-%: doc/images/%_placed.png ;
 
 # Stamps: a stage's stamp changes only when the content of its inputs does,
@@ -92,7 +92,7 @@ check-early-elara_eom: $(BUILD)/top_flow/placed.odb
 # netlist. A request for the lane's placed.def beside the top's chain, which
 # reads the lane's placed.odb, makes make place the lane again.
 .PHONY: check-equiv check-equiv-bad check-flow check-flow-bad check-floorplan check-floorplan-bad \
-	equiv-eom_lane equiv-elara_eom
+	equiv-eom_lane equiv-elara_eom flow-eom_lane flow-elara_eom
 CHECKS := $(BUILD)/checks
 SCAN_OUTPUTS := scan_out
 SCAN_ENABLE := scan_en
@@ -125,30 +125,91 @@ check-flow: $(BUILD)/eom_lane/placed.odb $(elara_eom_BUILD)/placed.odb
 		--level eom_lane=$(BUILD)/eom_lane --level elara_eom=$(elara_eom_BUILD) \
 		--lef elara_eom=$(elara_eom_LANE)/eom_lane.lef
 
+# One level's placed reports as they stand, which makes nothing first
+flow_lef_elara_eom := --lef elara_eom=$(elara_eom_LANE)/eom_lane.lef
+flow-eom_lane flow-elara_eom: flow-%:
+	$(PYTHON) scripts/check_flow.py --messages tools/flow_messages.toml --pending signoff/pending \
+		--level $*=$(call sim_folder,$*) $(flow_lef_$*)
+
+# Pending list with one row added: $(call stale_pending,ROW,COPY)
+stale_pending = mkdir -p $(dir $(2)) && { cat signoff/pending; echo '$(1)'; } > $(2)
+
 # The placed lane with a missing pin, a deleted clock, a tight clock, two
-# stray memories and an unpowered buffer, which must fail
+# stray memories and an unpowered buffer, and the lane's own placed reports
+# under a row for the unconstrained endpoints, which they don't have. Both
+# runs must fail, the second on the stale row, and the target fails only
+# when both did.
 check-flow-bad: $(BUILD)/eom_lane/placed.odb
 	rm -rf $(CHECKS)/flow_bad && mkdir -p $(CHECKS)/flow_bad
 	cp $(BUILD)/eom_lane/floorplan.log $(CHECKS)/flow_bad/
 	BUILD_DIR=$(BUILD)/eom_lane FLOW_BAD_DIR=$(CHECKS)/flow_bad \
 		$(call place_and_route,tests/cases/flow_bad.tcl,$(CHECKS)/flow_bad/place.log)
+	@$(call stale_pending,eom_lane.place.unconstrained  stale row of the bad-input case,$(CHECKS)/flow_bad/pending)
+	@caught=0; \
 	$(PYTHON) scripts/check_flow.py --messages tools/flow_messages.toml --pending signoff/pending \
-		--level flow_bad=$(CHECKS)/flow_bad
+		--level flow_bad=$(CHECKS)/flow_bad > $(CHECKS)/flow_bad/faults.txt; status=$$?; cat $(CHECKS)/flow_bad/faults.txt; \
+	[ $$status -ne 0 ] && grep -q "^check_flow: FAIL flow_bad " $(CHECKS)/flow_bad/faults.txt && caught=$$((caught + 1)); \
+	$(PYTHON) scripts/check_flow.py --messages tools/flow_messages.toml --pending $(CHECKS)/flow_bad/pending \
+		--level eom_lane=$(BUILD)/eom_lane > $(CHECKS)/flow_bad/stale.txt; status=$$?; cat $(CHECKS)/flow_bad/stale.txt; \
+	[ $$status -ne 0 ] && grep -q "^check_flow: FAIL eom_lane stale pending row: eom_lane.place.unconstrained " \
+		$(CHECKS)/flow_bad/stale.txt && caught=$$((caught + 1)); \
+	echo "check-flow-bad: $$caught of 2 cases caught"; \
+	[ $$caught -ne 2 ]
 
 # Floorplan and scan targets of both placed levels
 check-floorplan: $(BUILD)/eom_lane/placed.odb $(elara_eom_BUILD)/placed.odb
 	@status=0; \
-	$(PYTHON) scripts/check_layout.py --block eom_lane --def $(BUILD)/eom_lane/placed.def || status=1; \
+	$(PYTHON) scripts/check_layout.py --block eom_lane --def $(BUILD)/eom_lane/placed.def --stage placed || status=1; \
 	$(PYTHON) scripts/check_layout.py --block elara_eom --def $(elara_eom_BUILD)/placed.def \
-		--lef $(elara_eom_LANE)/eom_lane.lef || status=1; \
+		--lef $(elara_eom_LANE)/eom_lane.lef --stage placed || status=1; \
 	exit $$status
 
-# The top's placed DEF with pins, macros and cells out of place, which must fail
+# The top's placed DEF with pins, macros and cells out of place, and the
+# same DEF under a row for its threshold mix, which it meets. Both runs must
+# fail, the second on the stale row, and the target fails only when both did.
 check-floorplan-bad: $(elara_eom_BUILD)/placed.odb
 	mkdir -p $(CHECKS)
 	$(PYTHON) tests/cases/bad_top_def.py $(elara_eom_BUILD)/placed.def $(CHECKS)/elara_eom_bad.def
+	@$(call stale_pending,elara_eom.layout.slvt_share  stale row of the bad-input case,$(CHECKS)/elara_eom_bad.pending)
+	@caught=0; \
 	$(PYTHON) scripts/check_layout.py --block elara_eom --def $(CHECKS)/elara_eom_bad.def \
-		--lef $(elara_eom_LANE)/eom_lane.lef
+		--lef $(elara_eom_LANE)/eom_lane.lef --stage placed > $(CHECKS)/elara_eom_bad.txt; status=$$?; \
+	cat $(CHECKS)/elara_eom_bad.txt; \
+	[ $$status -ne 0 ] && grep -q "^check pin_sides: FAIL" $(CHECKS)/elara_eom_bad.txt && caught=$$((caught + 1)); \
+	$(PYTHON) scripts/check_layout.py --block elara_eom --def $(CHECKS)/elara_eom_bad.def \
+		--lef $(elara_eom_LANE)/eom_lane.lef --stage placed --pending $(CHECKS)/elara_eom_bad.pending \
+		> $(CHECKS)/elara_eom_stale.txt; status=$$?; grep "slvt_share" $(CHECKS)/elara_eom_stale.txt; \
+	[ $$status -ne 0 ] && grep -q "^check slvt_share: FAIL pending row elara_eom.layout.slvt_share " \
+		$(CHECKS)/elara_eom_stale.txt && caught=$$((caught + 1)); \
+	echo "check-floorplan-bad: $$caught of 2 cases caught"; \
+	[ $$caught -ne 2 ]
+
+# Floorplan and scan targets of both final layouts, both levels even if one
+# fails. The per-level targets read the DEF as it stands and make nothing.
+.PHONY: check-layout-final check-layout-final-bad layout-final-eom_lane layout-final-elara_eom
+layout_lef_elara_eom := --lef $(elara_eom_LANE)/eom_lane.lef
+check-layout-final:
+	@status=0; for level in eom_lane elara_eom; do $(MAKE) --no-print-directory layout-final-$$level || status=1; done; exit $$status
+
+layout-final-eom_lane layout-final-elara_eom: layout-final-%:
+	$(PYTHON) scripts/check_layout.py --block $* --def $(call sim_folder,$*)/final.def $(layout_lef_$*) --stage final
+
+# The lane's final DEF with two links of chain 2 swapped, a buffer of a
+# link made an inverter, and its output gate held by scan_en, each of which
+# must fail the chain walk. The target fails only when all three did.
+LAYOUT_BAD := $(CHECKS)/layout_bad
+check-layout-final-bad:
+	@mkdir -p $(LAYOUT_BAD); caught=0; \
+	for mode in swap invert ungate; do \
+		$(PYTHON) tests/cases/break_def_chain.py --report $(BUILD)/eom_lane/scan_chains.txt --chain 2 --mode $$mode \
+			$(BUILD)/eom_lane/final.def $(LAYOUT_BAD)/eom_lane_$$mode.def || continue; \
+		$(PYTHON) scripts/check_layout.py --block eom_lane --def $(LAYOUT_BAD)/eom_lane_$$mode.def --stage final \
+			--pending /dev/null > $(LAYOUT_BAD)/eom_lane_$$mode.txt; status=$$?; \
+		grep -e "^check scan_chains:" -e "passed," $(LAYOUT_BAD)/eom_lane_$$mode.txt; \
+		[ $$status -ne 0 ] && grep -q "^check scan_chains: FAIL" $(LAYOUT_BAD)/eom_lane_$$mode.txt && caught=$$((caught + 1)); \
+	done; \
+	echo "check-layout-final-bad: $$caught of 3 broken chains caught"; \
+	[ $$caught -ne 3 ]
 
 # Scan shift and reset simulations
 # They take the netlists and chain reports of the stage that stitches the

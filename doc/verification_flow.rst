@@ -4,8 +4,9 @@ Flow checks
 Both levels of elara-EOM, the lane partition ``eom_lane`` and the top
 ``elara_eom``, are built by the same flow: synthesis, floorplan with scan
 flip-flops and power grid, then placement. After placement, CI holds each
-level to three checks. Each check has a twin that runs it on a known bad
-input and must fail, so that CI can show the check still catches a fault.
+level to three checks, and the layout check runs again on each final layout.
+Each check has a twin that runs it on a known bad input and must fail, so
+that CI can show the check still catches a fault.
 
 .. list-table::
    :header-rows: 1
@@ -25,12 +26,64 @@ input and must fail, so that CI can show the check still catches a fault.
      - the placed DEF and the flow's settings against the floorplan and
        scan targets
      - ``check-floorplan-bad``: the top's placed DEF with seven faults
+   * - ``check-layout-final``
+     - the final DEF of each level against the same targets, scan chains
+       included
+     - ``check-layout-final-bad``: the lane's final DEF with three broken
+       chains
 
-Each target depends on the placed stage of the levels that it checks, so make
-brings the flow up to date first. You can run a check alone, for example
-``make check-flow``. Every check prints its progress and, for each failure,
-what failed, where and the figure. A check that cannot read an input fails.
-Output goes to ``build/checks/``.
+Each placed target depends on the placed stage of the levels that it checks,
+so make brings the flow up to date first. ``check-layout-final`` and its
+per-level targets ``layout-final-eom_lane`` and ``layout-final-elara_eom``
+read the final DEF as it stands and make nothing, and so do
+``flow-eom_lane`` and ``flow-elara_eom``, which run the flow-report check on
+one level. You can run a check alone, for example ``make check-flow``. Every
+check prints its progress and, for each failure, what failed, where and the
+figure. A check that cannot read an input fails. Output goes to
+``build/checks/``.
+
+Pending rows
+------------
+
+A row of ``signoff/pending`` reads ``KEY  reason``. Keys that contain a colon
+belong to the sign-off command. The others belong to the own checks:
+``LEVEL.place.NAME`` to the flow-report check, ``LEVEL.layout.NAME`` to the
+layout check and ``LEVEL.measure.NAME`` to the measurements. An item that
+fails under its row stays open and is printed as pending.
+
+A row is needed only while its item fails. When a check judges an item and
+finds it passing while its row is still listed, the check fails and names the
+row as no longer needed, as the sign-off command fails a row under which
+nothing fails. Remove the row in the same change that makes the item pass. A
+check leaves alone the rows of items that it does not judge in that run, such
+as the flat timing rows in a layout measurement, or the lane's rows in a run
+on the top alone. An item that can't be measured fails whatever the list
+says.
+
+The bad-input targets of the flow-report check, the placed layout check and
+the measurements also run their check under a list with a row for an item
+that the input meets, and require that stale row to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Target
+     - Check
+     - Stale row
+   * - ``check-flow-bad``
+     - flow reports of the placed lane
+     - ``eom_lane.place.unconstrained``
+   * - ``check-floorplan-bad``
+     - layout check of the top's bad DEF
+     - ``elara_eom.layout.slvt_share``
+   * - ``measure-bad``
+     - layout, clock, flat timing and IR measurements on their bad inputs
+     - ``elara_eom.measure.slvt_share``, ``eom_lane.measure.read_gray_skew``,
+       ``elara_eom.measure.boundary_hold``, ``elara_eom.measure.ir_drop_VSS``
+
+Such a target passes, which CI reports as a bad input passed, unless every
+planted fault and every stale row was caught.
 
 Equivalence
 -----------
@@ -116,8 +169,8 @@ changed.
      - setup or hold WNS below 0 in ``reports/placed_figures.txt`` whose key
        is not in ``signoff/pending``. The failure names the worst path.
 
-A row of ``signoff/pending`` reads ``KEY  reason``. Keys that contain a colon
-belong to the sign-off command and are skipped. The check reads these keys:
+The check reads these keys of ``signoff/pending``, for each level
+(``eom_lane`` or ``elara_eom``):
 
 .. list-table::
    :header-rows: 1
@@ -125,17 +178,18 @@ belong to the sign-off command and are skipped. The check reads these keys:
 
    * - Key
      - Waives
-   * - ``eom_lane.place.setup``
-     - negative setup slack of the placed lane
-   * - ``eom_lane.place.hold``
-     - negative hold slack of the placed lane
-   * - ``elara_eom.place.setup``
-     - negative setup slack of the placed top
-   * - ``elara_eom.place.hold``
-     - negative hold slack of the placed top
+   * - ``LEVEL.place.setup``
+     - negative setup slack of the placed level
+   * - ``LEVEL.place.hold``
+     - negative hold slack of the placed level
+   * - ``LEVEL.place.unconstrained``
+     - unconstrained endpoints and ports without a delay in check_setup
+   * - ``LEVEL.place.unclocked``
+     - register and latch clock pins without a clock in check_setup
 
-Only slack can be waived. A listed key whose slack is met is reported as no
-longer needed.
+A slack row is judged whenever the figures report is read, and a gap row
+whenever the check_setup report is read whole. A listed key whose slack is
+met, or whose kind of gap check_setup does not list, fails as a stale row.
 
 Floorplan and scan targets
 --------------------------
@@ -180,6 +234,97 @@ these targets:
 The lane is held to its own targets: a core taller than wide, 62%
 utilization, its pin sides, M5 and five chains.
 
+The clock stage stitches the chains after placement, so a placed DEF holds SI
+on each flip-flop's own QN. The check is told the stage with ``--stage``.
+On the placed DEF it prints the scan chain check as not judged, with the
+number of flip-flops that hold SI on their own QN, and judges the chains on
+the final DEF, which is the default.
+
+The chain walk starts at each ``scan_in`` port and follows SI and QN,
+buffers, inverters, lockup latches and, at the top, the lanes' scan pins.
+Timing repair puts buffers and inverter pairs into the links, so the walk
+counts the inverters of each link and fails a link with an odd number, which
+would turn the data that the chain report gives. A chain of the level's own
+flip-flops must end in its output gate and then reach its ``scan_out`` port
+through buffers or inverter pairs. The gate is an AND2 with one input from the chain's
+last flip-flop and the other from ``scan_mode``, through buffers or inverter
+pairs, so that the scan output is held at 0 outside scan mode. A chain that
+reaches its port without the gate, meets another cell, or goes on after the
+gate, fails. The failure names the first broken chain and where it stops.
+
+``make check-layout-final-bad`` breaks chain 2 of the lane's final DEF in
+three copies and needs each to fail the chain check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Copy
+     - Fault
+   * - swap
+     - the SI pins of two flip-flops a third of the chain apart swapped, so
+       part of the chain is skipped
+   * - invert
+     - the first buffer in a link from a third of the chain on made an
+       inverter
+   * - ungate
+     - the output gate's other input moved from ``scan_mode`` to ``scan_en``
+
+Planted faults
+--------------
+
+The sign-off command's ``faults`` check plants the faults below in a copy of
+the project and its build. Each names an own test that must pass on a clean
+copy, fail on the fault and print the line given. Each build step is a script
+in ``tests/faults/`` that damages built files in place, with paths relative
+to the project's root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 22 30
+
+   * - Fault
+     - Damage
+     - Test
+     - Needs, time
+   * - ``scan_links_swapped``
+     - SI of two flip-flops of lane chain 2 swapped in the lane's final
+       netlist
+     - ``make SIM_STAGE=final scan-eom_lane``
+     - the lane's final netlist and chain report, a few seconds
+   * - ``reset_dropped``
+     - the register behind ``sts_busy`` fed its own output in place of its
+       reset path
+     - ``make SIM_STAGE=final reset-eom_lane``
+     - the lane's final netlist, a few seconds
+   * - ``chain_ungated``
+     - the output gate of lane chain 2 held by ``scan_en`` in the final DEF
+     - ``make layout-final-eom_lane``
+     - the lane's final DEF and chain report, about 20 s
+   * - ``unclocked_register``
+     - one register clock pin added to the placed lane's check_setup report
+     - ``make flow-eom_lane``
+     - the lane's placed reports, logs and DEF, under a second
+   * - ``gray_bit_long``
+     - the net into one write pointer synchronizer bit made 200 times as long
+       in the lane's sign-off parasitics at SS
+     - ``make measure-eom_lane``
+     - the lane's sign-off outputs, so it stands in the top's
+       configuration, two lane sessions
+   * - ``lane_clock_late``
+     - the clock net of one lane receive register made 60 times as long in
+       the lane's final parasitics at both corners
+     - flat timing on the final stage (``MEASURE_FROM=final``)
+     - both levels' final databases and netlists, extraction of both levels
+       and four flat sessions, in the top's configuration
+
+The lane's four faults stand in the lane's configuration. The measurement
+faults stand in the top's, whose run starts after the lane's sign-off
+outputs exist. The flat timing fault reads the final stage, since the top's
+own sign-off outputs are written by the run that plants it. Its test keeps
+make from rebuilding the final databases (``-o``), so that it never reruns
+the flow in the copy.
+
 What the checks leave out
 -------------------------
 
@@ -189,5 +334,9 @@ What the checks leave out
 - Inside a lane at the top: the top's checks see the lane as a macro.
 - The soft blockages in the lane channels are not keep-outs and are not
   checked.
-- A bad-input target also fails if its check crashes. Read its output to see
-  that each fault was reported.
+- The flow-report, layout and measurement bad-input targets look for the
+  line of each planted fault and stale row, so a crash is not taken for a
+  catch. The scan and reset bad inputs pass only where the testbench itself
+  reports the failure.
+- ``check-layout-final`` and ``check-layout-final-bad`` are not among the
+  CI steps yet. Run them after the lane's ECO.

@@ -15,7 +15,8 @@ Keys of signoff/pending that this check reads (LEVEL is eom_lane or elara_eom):
                       register or latch clock pins without a clock that check_setup lists
 
 A pending row is 'KEY  reason'. Keys with a colon belong to the sign-off
-command and are skipped here.
+command and are skipped here. A row whose item this check judges and finds
+met fails, as the sign-off command fails a row under which nothing fails.
 """
 
 import argparse
@@ -39,6 +40,9 @@ class Verdict:
 
     def note(self, level, text):
         print(f"check_flow: {level} {text}", flush=True)
+
+    def stale(self, level, key, figure, pending_path):
+        self.fail(level, "stale pending row", f"{key} is no longer needed, {figure}; remove it", pending_path)
 
 
 def read_text(path, verdict, level):
@@ -245,6 +249,8 @@ def check_level(level, folder, lef_paths, pending, pending_path, rules, verdict)
     if text is not None:
         heading = re.compile(rules["check_setup"]["heading"])
         lines = text.splitlines()
+        gap_keys = {f"{level}.place.unconstrained": 0, f"{level}.place.unclocked": 0}
+        unparsed = False
         for index, line in enumerate(lines):
             match = heading.match(line)
             if match:
@@ -254,12 +260,20 @@ def check_level(level, folder, lef_paths, pending, pending_path, rules, verdict)
                     key = f"{level}.place.unconstrained"
                 elif "unclocked" in match.group(2):
                     key = f"{level}.place.unclocked"
+                if key:
+                    gap_keys[key] += 1
                 if key in pending:
                     verdict.note(level, f"{match.group(1)} {match.group(2)}, pending as {key}: {pending[key]}")
                     continue
                 verdict.fail(level, match.group(2), f"{match.group(1)}, such as {', '.join(names) or '?'}", path)
             elif line.strip() and not line.startswith(" "):
+                unparsed = True
                 verdict.fail(level, "unparsed check_setup line", line.strip()[:200], path)
+
+        # Judge a gap's row only on a report that was read whole
+        for key, headings in gap_keys.items():
+            if key in pending and not headings and not unparsed:
+                verdict.stale(level, key, "check_setup lists no such gap", pending_path)
 
     # Macros: placed, inside the die and apart
     def_path = os.path.join(folder, "placed.def")
@@ -309,7 +323,7 @@ def check_level(level, folder, lef_paths, pending, pending_path, rules, verdict)
             if wns >= 0:
                 verdict.note(level, f"{check} slack met, WNS {wns} ps")
                 if key in pending:
-                    verdict.note(level, f"pending row {key} is no longer needed")
+                    verdict.stale(level, key, f"{check} slack is met (WNS {wns} ps)", pending_path)
                 continue
             if key in pending:
                 verdict.note(level, f"{check} slack WNS {wns} ps, pending as {key}: {pending[key]}")

@@ -51,9 +51,11 @@ FILL_PREFIXES = ("FILLER", "DECAP")
 FLOP_PATTERN = re.compile(r"^(DFF|SDF)")
 SCAN_PATTERN = re.compile(r"^SDF[HL]x")
 LOCKUP_PATTERN = re.compile(r"^DLLx\d+_ASAP7")
+GATE_PATTERN = re.compile(r"^AND2x\d+_ASAP7")
 BUFFER_PATTERN = re.compile(r"^(BUFx|HB[0-9])")
 INVERTER_PATTERN = re.compile(r"^INVx")
 ROTATED = ("E", "W", "FE", "FW")
+STAGES = ("placed", "clocked", "routed", "final")
 
 
 def read_settings(folder):
@@ -207,6 +209,7 @@ class Checks:
         self.passed = 0
         self.failed = 0
         self.open = 0
+        self.skipped = 0
 
     def report(self, name, good, detail):
         key = f"{self.block}.layout.{name}"
@@ -215,12 +218,19 @@ class Checks:
             self.open += 1
             return
         if good and key in self.pending:
-            print(f"check {name}: note: pending row {key} is no longer needed", flush=True)
+            print(f"check {name}: FAIL pending row {key} is no longer needed, since the check passes: {detail}", flush=True)
+            self.failed += 1
+            return
         print(f"check {name}: {'PASS' if good else 'FAIL'} {detail}", flush=True)
         if good:
             self.passed += 1
         else:
             self.failed += 1
+
+    def skip(self, name, reason):
+        """A check that this DEF can't answer, whatever the pending list says."""
+        print(f"check {name}: NOT JUDGED {reason}", flush=True)
+        self.skipped += 1
 
 
 def polygon_area(points):
@@ -293,7 +303,9 @@ def main():
     parser.add_argument("--limits", help="the block's limits file (default signoff/BLOCK.limits.toml)")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hard macro beyond the kit's (repeat)")
     parser.add_argument("--pending", default="signoff/pending",
-                        help="pending list; a failing item listed as BLOCK.layout.NAME stays open and does not fail")
+                        help="pending list; a failing item listed as BLOCK.layout.NAME stays open, and a passing one fails")
+    parser.add_argument("--stage", choices=STAGES, default="final",
+                        help="the flow stage of the DEF; the chains are judged from the clock stage on, which stitches them")
     arguments = parser.parse_args()
 
     targets = TARGETS[arguments.block]
@@ -302,7 +314,11 @@ def main():
     checks = Checks(arguments.block, read_pending(arguments.pending))
 
     print(f"reading {arguments.def_path}", flush=True)
-    layout = read_def(arguments.def_path)
+    try:
+        layout = read_def(arguments.def_path)
+    except OSError as error:
+        print(f"check def: FAIL cannot read {arguments.def_path}: {error.strerror}", flush=True)
+        return 1
     settings = read_settings(flow)
     with open(limits_path, "rb") as handle:
         limits = tomllib.load(handle)
@@ -505,8 +521,8 @@ def main():
                   f"{len(flops) - len(plain)} of {len(flops)} flip-flops are scan flip-flops"
                   + (f", not {plain[0]} ({flops[plain[0]]})" if plain else ""))
 
-    # Scan chains: from each scan input, through SI and QN, buffers and
-    # lanes, to a scan output
+    # Scan chains: from each scan input, through SI and QN, buffers,
+    # inverters and lanes, and the output gate, to a scan output
     pin_net = {}
     for net, members in layout["nets"].items():
         for member in members:
@@ -527,80 +543,139 @@ def main():
     driver = {}
     for net, members in layout["nets"].items():
         for inst, pin in members:
-            if inst == "PIN" and pin == "scan_en":
-                driver[net] = "PORT"
+            if inst == "PIN" and pin in ("scan_en", "scan_mode"):
+                driver[net] = f"PORT {pin}"
             elif inst != "PIN" and pin in ("Y", "Q", "QN", "CON", "GCLK", "H", "L"):
                 driver[net] = inst
-    def from_scan_enable(net):
-        inverted = False
+
+    # Trace a net back through buffers and inverters to a port, and count the inversions
+    def inversions_from(net, port):
+        inversions = 0
         for _ in range(64):
             source = driver.get(net)
-            if source == "PORT":
-                return not inverted
+            if source == f"PORT {port}":
+                return inversions
             master = components.get(source, {}).get("master", "") if source else ""
             if INVERTER_PATTERN.match(master):
-                inverted = not inverted
+                inversions += 1
             elif not BUFFER_PATTERN.match(master):
-                return False
+                return None
             net = pin_net.get((source, "A"))
-        return False
-    stray = [name for name in scan_flops if (name, "SE") in pin_net and not from_scan_enable(pin_net[(name, "SE")])]
+        return None
+
+    stray = [name for name in scan_flops
+             if (name, "SE") in pin_net and inversions_from(pin_net[(name, "SE")], "scan_en") not in range(0, 64, 2)]
     checks.report("scan_enable", bool(scan_flops) and not stray and not floating,
                   f"{len(scan_flops) - len(stray)} of {len(scan_flops)} scan flip-flops take SE from scan_en through buffers and inverter pairs only"
                   + (f", not {stray[0]}" if stray else ""))
 
+    # The gate that holds a scan output at 0 outside scan mode: an AND2 that
+    # reads the chain on one input and scan_mode, through buffers, on the other
+    def output_gate(inst, pin):
+        if not GATE_PATTERN.match(components.get(inst, {}).get("master", "")) or pin not in ("A", "B"):
+            return False
+        other = pin_net.get((inst, "B" if pin == "A" else "A"))
+        return other is not None and inversions_from(other, "scan_mode") in range(0, 64, 2)
+
     lane_master = targets.get("lane_chains", {}).get("master")
     chains = []
     through_lanes = []
+    broken = []
+    link_inverters = 0
     # Find the next chain element behind a net, through buffers, inverters
     # and lockup latches, since a flop's QN also feeds its functional loads
-    # and their buffers, and timing repair puts inverter pairs into links
+    # and their buffers, and timing repair puts inverter pairs into links.
+    # Each element comes with the inverters on its way.
     def chain_steps(start):
-        found, frontier, visited = [], [start], set()
+        found, rejected, frontier, visited = [], [], [(start, 0)], set()
         while frontier:
-            net = frontier.pop()
+            net, inversions = frontier.pop()
             if net in visited:
                 continue
             visited.add(net)
-            found += [("PORT", name) for name in port_of_net.get(net, []) if name.startswith("scan_out")]
+            found += [("PORT", name, inversions) for name in port_of_net.get(net, []) if name.startswith("scan_out")]
             for inst, pin in readers.get(net, []):
                 master = components.get(inst, {}).get("master", "")
                 if pin == "SI" or (lane_master and master == lane_master and pin.startswith("scan_in")):
-                    found.append((inst, pin))
-                elif pin == "A" and (BUFFER_PATTERN.match(master) or INVERTER_PATTERN.match(master)) and pin_net.get((inst, "Y")):
-                    frontier.append(pin_net[(inst, "Y")])
+                    found.append((inst, pin, inversions))
+                elif output_gate(inst, pin):
+                    found.append((inst, "GATE", inversions))
+                elif GATE_PATTERN.match(master):
+                    rejected.append(inst)
+                elif pin == "A" and BUFFER_PATTERN.match(master) and pin_net.get((inst, "Y")):
+                    frontier.append((pin_net[(inst, "Y")], inversions))
+                elif pin == "A" and INVERTER_PATTERN.match(master) and pin_net.get((inst, "Y")):
+                    frontier.append((pin_net[(inst, "Y")], inversions + 1))
                 elif pin == "D" and LOCKUP_PATTERN.match(master) and pin_net.get((inst, "Q")):
-                    frontier.append(pin_net[(inst, "Q")])
-        return found
+                    frontier.append((pin_net[(inst, "Q")], inversions))
+        return found, rejected
 
+    # Walk each chain to its scan output. A chain of the level's own
+    # flip-flops ends in exactly one output gate, and a link whose inverters
+    # don't pair up turns the data that the chain report promises.
     for port in sorted(name for name in signal_pins if name.startswith("scan_in")):
-        net, length, seen, lane = pin_net.get(("PIN", port)), 0, set(), None
-        while net and net not in seen:
+        net, length, seen, lane, gate, last = pin_net.get(("PIN", port)), 0, set(), None, None, port
+        while True:
+            if not net or net in seen:
+                broken.append((lane, f"{port} stops after {last}: {'a loop' if net else 'no net'}"))
+                break
             seen.add(net)
-            steps = chain_steps(net)
+            steps, rejected = chain_steps(net)
             if len(steps) != 1:
+                ends = [f"{inst} {pin}" for inst, pin, _ in steps[:3]]
+                ends += [f"{inst}, an AND2 not held by scan_mode" for inst in rejected[:1] if not steps]
+                broken.append((lane, f"{port} stops after {last}: {len(steps)} next elements"
+                                     + (f" ({', '.join(ends)})" if ends else "")))
                 break
-            inst, pin = steps[0]
+            inst, pin, inversions = steps[0]
+            if inversions % 2:
+                broken.append((lane, f"{port} has {inversions} inverters between {last} and {inst} {pin}"))
+                break
+            link_inverters += inversions
             if inst == "PORT":
-                (through_lanes if lane else chains).append((port, pin, length))
+                if lane and not gate:
+                    through_lanes.append((port, pin, length))
+                elif gate and not lane:
+                    chains.append((port, pin, length))
+                else:
+                    broken.append((lane, f"{port} reaches {pin} {'from ' + lane if lane else 'with no output gate'}"))
                 break
-            if pin == "SI":
+            if gate:
+                broken.append((lane, f"{port} goes on after its output gate {gate} to {inst} {pin}"))
+                break
+            if pin == "GATE":
+                if lane or not length:
+                    broken.append((lane, f"{port} meets the output gate {inst} after {last}, not after a flip-flop of its own"))
+                    break
+                gate, last = inst, inst
+                net = pin_net.get((inst, "Y"))
+            elif pin == "SI":
                 length += 1
+                last = inst
                 net = pin_net.get((inst, "QN"))
             else:
-                lane = inst
+                lane = last = inst
                 net = pin_net.get((inst, pin.replace("scan_in", "scan_out")))
     stitched = sum(length for _, _, length in chains)
     looped = sum(1 for name in scan_flops if (name, "SI") in pin_net and pin_net[(name, "SI")] == pin_net.get((name, "QN")))
-    checks.report("scan_chains", len(chains) == targets["scan_chains"] and stitched == len(scan_flops),
-                  f"{len(chains)} chains of {[length for _, _, length in chains]} flip-flops, {stitched} of"
-                  f" {len(scan_flops)} stitched, {targets['scan_chains']} planned ({looped} hold SI on their own QN)")
+    if arguments.stage == "placed":
+        checks.skip("scan_chains", f"on the placed DEF: the clock stage stitches the chains after placement"
+                                   f" ({looped} of {len(scan_flops)} scan flip-flops hold SI on their own QN)")
+    else:
+        own_broken = [text for lane, text in broken if not lane]
+        checks.report("scan_chains", len(chains) == targets["scan_chains"] and stitched == len(scan_flops),
+                      f"{len(chains)} chains of {[length for _, _, length in chains]} flip-flops that end in an output gate,"
+                      f" {stitched} of {len(scan_flops)} stitched, {targets['scan_chains']} planned;"
+                      f" {link_inverters} inverters in links, in pairs ({looped} hold SI on their own QN)"
+                      + (f"; {len(own_broken)} broken, first: {own_broken[0]}" if own_broken else ""))
     if lane_master:
         planned = targets["lane_chains"]["count"]
+        lane_broken = [text for lane, text in broken if lane]
         checks.report("lane_scan_chains", len(through_lanes) == planned,
-                      f"{len(through_lanes)} of {planned} lane chains joined from scan_in to scan_out through their lane")
+                      f"{len(through_lanes)} of {planned} lane chains joined from scan_in to scan_out through their lane"
+                      + (f"; {len(lane_broken)} broken, first: {lane_broken[0]}" if lane_broken else ""))
 
-    print(f"{checks.passed} passed, {checks.failed} failed, {checks.open} pending", flush=True)
+    print(f"{checks.passed} passed, {checks.failed} failed, {checks.open} pending, {checks.skipped} not judged", flush=True)
     return 0 if checks.failed == 0 else 1
 
 

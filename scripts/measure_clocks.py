@@ -187,7 +187,8 @@ def main():
     parser.add_argument("--lane", action="append", default=[], help="a lane session's table, one a corner (repeat)")
     parser.add_argument("--flat", action="append", default=[], help="a flat func session's table, one a corner (repeat)")
     parser.add_argument("--stage", default="", help="the stage that the tables come from, for the table")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="pending list: a listed target that misses stays open, and one that passes fails")
     arguments = parser.parse_args()
 
     results = Results("measure_clocks", arguments.pending)

@@ -14,7 +14,12 @@ def lane_name(text):
 
 
 class Results:
-    """Targets of one script: each passes, fails, or stays open under its pending key."""
+    """Targets of one script: each passes, fails, or stays open under its pending key.
+
+    A target that passes under a pending key fails, as the sign-off command
+    fails a row under which nothing fails. Rows of targets that a run does not
+    judge are left alone.
+    """
 
     def __init__(self, tool, pending_path):
         self.tool = tool
@@ -30,12 +35,16 @@ class Results:
         print(f"{self.tool}: {text}", flush=True)
 
     def judge(self, key, good, figure, limit, source, detail=""):
-        """A measured target; a miss whose key is pending stays open."""
-        if good:
+        """A measured target; a miss whose key is pending stays open, and a pass whose key is pending fails."""
+        if good and key in self.pending:
+            verdict = "FAIL"
+            self.failed += 1
+            self.progress(f"FAIL pending row {key} is no longer needed: the target passes ({figure}, limit {limit})")
+            stale = f"pending row {key} is no longer needed, since the target passes; remove it"
+            detail = f"{detail}; {stale}" if detail else stale
+        elif good:
             verdict = "PASS"
             self.passed += 1
-            if key in self.pending:
-                self.progress(f"note: pending row {key} is no longer needed")
         elif key in self.pending:
             verdict = "PENDING"
             self.open += 1

@@ -62,7 +62,8 @@ def main():
     parser.add_argument("--top-report", required=True, help="the top's sign-off report.json")
     parser.add_argument("--top-ir", required=True, help="the top's sign-off ir folder, with NET.voltage.csv")
     parser.add_argument("--liberty", required=True, help="a Liberty file of the corner that the drop is taken at")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="pending list: a listed target that misses stays open, and one that passes fails")
     arguments = parser.parse_args()
 
     results = Results("measure_ir", arguments.pending)

@@ -192,7 +192,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hard macro beyond the kit's (repeat)")
     parser.add_argument("--stage", default="", help="the stage that the DEF comes from, for the table")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="pending list: a listed target that misses stays open, and one that passes fails")
     arguments = parser.parse_args()
 
     results = Results("measure_layout", arguments.pending)
