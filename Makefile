@@ -101,16 +101,16 @@ eom_lane_CLOCKS := core_clk rx_clk scan_clk
 elara_eom_STAGES = $(elara_eom_BUILD)/stages
 elara_eom_CLOCKS := core_clk apb_clk $(addprefix rx_clk,0 1 2 3 4 5 6 7) scan_clk
 
-# Equivalence of each level's placed netlist with its RTL, both levels even if one fails
+# Equivalence of each level's final netlist with its RTL, both levels even if one fails
 check-equiv:
 	@status=0; for level in eom_lane elara_eom; do $(MAKE) --no-print-directory equiv-$$level || status=1; done; exit $$status
 
-equiv-eom_lane: $(BUILD)/eom_lane/placed.odb
-	@$(call equivalence_inputs,eom_lane,$(CHECKS)/equiv/eom_lane,$(BUILD)/eom_lane/placed.v)
+equiv-eom_lane: $(BUILD)/eom_lane/final.odb
+	@$(call equivalence_inputs,eom_lane,$(CHECKS)/equiv/eom_lane,$(BUILD)/eom_lane/final.v)
 	@$(call equivalence,$(CHECKS)/equiv/eom_lane)
 
-equiv-elara_eom: $(elara_eom_BUILD)/placed.odb
-	@$(call equivalence_inputs,elara_eom,$(CHECKS)/equiv/elara_eom,$(elara_eom_BUILD)/placed.v)
+equiv-elara_eom: $(elara_eom_BUILD)/final.odb
+	@$(call equivalence_inputs,elara_eom,$(CHECKS)/equiv/elara_eom,$(elara_eom_BUILD)/final.v)
 	@$(call equivalence,$(CHECKS)/equiv/elara_eom)
 
 # The top's netlist with one gate swapped, which must fail
@@ -125,6 +125,14 @@ check-flow: $(BUILD)/eom_lane/placed.odb $(elara_eom_BUILD)/placed.odb
 		--level eom_lane=$(BUILD)/eom_lane --level elara_eom=$(elara_eom_BUILD) \
 		--lef elara_eom=$(elara_eom_LANE)/eom_lane.lef
 
+# Both levels' flows through the ECO: placed reports, and the final slack
+# over every scene and the router's violations
+.PHONY: check-flow-final
+check-flow-final: $(BUILD)/eom_lane/final.odb $(elara_eom_BUILD)/final.odb
+	$(PYTHON) scripts/check_flow.py --messages tools/flow_messages.toml --pending signoff/pending --final \
+		--level eom_lane=$(BUILD)/eom_lane --level elara_eom=$(elara_eom_BUILD) \
+		--lef elara_eom=$(elara_eom_LANE)/eom_lane.lef
+
 # One level's placed reports as they stand, which makes nothing first
 flow_lef_elara_eom := --lef elara_eom=$(elara_eom_LANE)/eom_lane.lef
 flow-eom_lane flow-elara_eom: flow-%:
@@ -135,10 +143,10 @@ flow-eom_lane flow-elara_eom: flow-%:
 stale_pending = mkdir -p $(dir $(2)) && { cat signoff/pending; echo '$(1)'; } > $(2)
 
 # The placed lane with a missing pin, a deleted clock, a tight clock, two
-# stray memories and an unpowered buffer, and the lane's own placed reports
-# under a row for the unconstrained endpoints, which they don't have. Both
-# runs must fail, the second on the stale row, and the target fails only
-# when both did.
+# stray memories and an unpowered buffer; the lane's own placed reports
+# under a row for the unconstrained endpoints, which they don't have; and
+# the lane's final reports with a setup miss and a routing violation. All
+# three runs must fail, and the target fails only when all three did.
 check-flow-bad: $(BUILD)/eom_lane/placed.odb
 	rm -rf $(CHECKS)/flow_bad && mkdir -p $(CHECKS)/flow_bad
 	cp $(BUILD)/eom_lane/floorplan.log $(CHECKS)/flow_bad/
@@ -153,8 +161,18 @@ check-flow-bad: $(BUILD)/eom_lane/placed.odb
 		--level eom_lane=$(BUILD)/eom_lane > $(CHECKS)/flow_bad/stale.txt; status=$$?; cat $(CHECKS)/flow_bad/stale.txt; \
 	[ $$status -ne 0 ] && grep -q "^check_flow: FAIL eom_lane stale pending row: eom_lane.place.unconstrained " \
 		$(CHECKS)/flow_bad/stale.txt && caught=$$((caught + 1)); \
-	echo "check-flow-bad: $$caught of 2 cases caught"; \
-	[ $$caught -ne 2 ]
+	rm -rf $(CHECKS)/flow_bad_final && mkdir -p $(CHECKS)/flow_bad_final/reports; \
+	cp -p $(BUILD)/eom_lane/floorplan.log $(BUILD)/eom_lane/place.log $(BUILD)/eom_lane/placed.def $(CHECKS)/flow_bad_final/; \
+	cp -p $(BUILD)/eom_lane/reports/placed_* $(BUILD)/eom_lane/reports/final_scenes.txt $(CHECKS)/flow_bad_final/reports/; \
+	sed -i 's/^slow_setup_wns_ps .*/slow_setup_wns_ps -12.5/' $(CHECKS)/flow_bad_final/reports/final_scenes.txt; \
+	printf 'violation type: Short\n  srcs: net1 net2\n' > $(CHECKS)/flow_bad_final/reports/final_drc.txt; \
+	$(PYTHON) scripts/check_flow.py --messages tools/flow_messages.toml --pending signoff/pending --final \
+		--level eom_lane=$(CHECKS)/flow_bad_final > $(CHECKS)/flow_bad_final/final.txt; status=$$?; \
+	grep "final\|routing" $(CHECKS)/flow_bad_final/final.txt; \
+	[ $$status -ne 0 ] && grep -q "^check_flow: FAIL eom_lane final setup slack" $(CHECKS)/flow_bad_final/final.txt && \
+		grep -q "^check_flow: FAIL eom_lane routing violations" $(CHECKS)/flow_bad_final/final.txt && caught=$$((caught + 1)); \
+	echo "check-flow-bad: $$caught of 3 cases caught"; \
+	[ $$caught -ne 3 ]
 
 # Floorplan and scan targets of both placed levels
 check-floorplan: $(BUILD)/eom_lane/placed.odb $(elara_eom_BUILD)/placed.odb

@@ -14,6 +14,12 @@ Keys of signoff/pending that this check reads (LEVEL is eom_lane or elara_eom):
   LEVEL.place.unclocked
                       register or latch clock pins without a clock that check_setup lists
 
+With --final, the routed and repaired layout of each level is judged too:
+
+  LEVEL.final.setup   negative setup slack (WNS over every scene) after the ECO
+  LEVEL.final.hold    negative hold slack after the ECO
+  LEVEL.final.drc     routing violations that the router reports after the ECO
+
 A pending row is 'KEY  reason'. Keys with a colon belong to the sign-off
 command and are skipped here. A row whose item this check judges and finds
 met fails, as the sign-off command fails a row under which nothing fails.
@@ -336,6 +342,62 @@ def check_level(level, folder, lef_paths, pending, pending_path, rules, verdict)
             verdict.fail(level, f"{check} slack", f"WNS {wns} ps{tns}{at}, and {pending_path} has no {key}", report_path)
 
 
+def check_final(level, folder, pending, pending_path, verdict):
+    """Slack over every scene and the router's violations of the final layout."""
+    reports = os.path.join(folder, "reports")
+    figures_path = next((path for path in (os.path.join(reports, "final_figures.txt"), os.path.join(reports, "final_scenes.txt"))
+                         if os.path.exists(path)), None)
+    if figures_path is None:
+        verdict.fail(level, "missing report", "no final figures", reports)
+    else:
+        text = read_text(figures_path, verdict, level)
+        figures = {}
+        for line in (text or "").splitlines():
+            words = line.split()
+            if len(words) == 2:
+                try:
+                    figures[words[0]] = float(words[1])
+                except ValueError:
+                    pass
+        for check in ("setup", "hold"):
+            values = {name: value for name, value in figures.items() if name.endswith(f"{check}_wns_ps")}
+            key = f"{level}.final.{check}"
+            if not values:
+                verdict.fail(level, f"final {check} slack", "no figure", figures_path)
+                continue
+            name, wns = min(values.items(), key=lambda item: item[1])
+            if wns >= 0:
+                verdict.note(level, f"final {check} slack met, WNS {wns} ps ({name})")
+                if key in pending:
+                    verdict.stale(level, key, f"final {check} slack is met (WNS {wns} ps)", pending_path)
+            elif key in pending:
+                verdict.note(level, f"final {check} slack WNS {wns} ps ({name}), pending as {key}: {pending[key]}")
+            else:
+                verdict.fail(level, f"final {check} slack", f"WNS {wns} ps ({name}), and {pending_path} has no {key}", figures_path)
+
+    # The router's report lists one block a violation; an empty report is clean
+    drc_path = next((path for path in (os.path.join(reports, "final_drc.rpt"), os.path.join(reports, "final_drc.txt"))
+                     if os.path.exists(path)), None)
+    key = f"{level}.final.drc"
+    if drc_path is None:
+        verdict.fail(level, "missing report", "no final routing report", reports)
+        return
+    text = read_text(drc_path, verdict, level)
+    if text is None:
+        return
+    violations = len(re.findall(r"violation type:", text))
+    if text.strip() and not violations:
+        verdict.fail(level, "unparsed routing report", text.strip().splitlines()[0][:200], drc_path)
+    elif violations == 0:
+        verdict.note(level, "final routing clean")
+        if key in pending:
+            verdict.stale(level, key, "the final routing is clean", pending_path)
+    elif key in pending:
+        verdict.note(level, f"{violations} routing violations, pending as {key}: {pending[key]}")
+    else:
+        verdict.fail(level, "routing violations", f"{violations} after the ECO, and {pending_path} has no {key}", drc_path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", action="append", required=True, metavar="NAME=FOLDER",
@@ -344,6 +406,7 @@ def main():
                         help="a LEF of a level's hard macros beyond the kit's (repeat)")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--messages", default="tools/flow_messages.toml", help="the layout tool's message patterns")
+    parser.add_argument("--final", action="store_true", help="judge the final layout's slack and routing too")
     arguments = parser.parse_args()
 
     with open(arguments.messages, "rb") as handle:
@@ -363,6 +426,8 @@ def main():
         for path in missing:
             verdict.fail(level, "missing report", "no macro LEF", path)
         check_level(level, folder, kit_lefs + [path for path in extra if path not in missing], pending, arguments.pending, rules, verdict)
+        if arguments.final:
+            check_final(level, folder, pending, arguments.pending, verdict)
 
     print(f"check_flow: {'FAIL' if verdict.failures else 'PASS'}, {verdict.failures} failures in {len(arguments.level)} levels", flush=True)
     return 1 if verdict.failures else 0

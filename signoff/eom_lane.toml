@@ -129,3 +129,32 @@ reason = "lane enable, phase request and done toggles, and the two reset halves 
 scheme = "qualified"
 from = ["u_buffer_write.storage", "u_phase_request.code_hold", "u_phase_apply.applied_tag"]
 reason = "buffer entries and the held phase code and tag, read only after the synchronized pointer or toggle shows them"
+
+# Own checks' planted faults
+[[fault]]
+name = "scan_links_swapped"
+build = "python3 tests/faults/scan_links_swapped.py"
+command = "make SIM_STAGE=final scan-eom_lane"
+says = "scan shift: FAIL"
+needs = ["build/eom_lane/final.v"]
+
+[[fault]]
+name = "reset_dropped"
+build = "python3 tests/faults/reset_dropped.py"
+command = "make SIM_STAGE=final reset-eom_lane"
+says = "reset check: FAIL"
+needs = ["build/eom_lane/final.v"]
+
+[[fault]]
+name = "chain_ungated"
+build = "python3 tests/faults/chain_ungated.py"
+command = "make layout-final-eom_lane"
+says = "check scan_chains: FAIL"
+needs = ["build/eom_lane/final.def"]
+
+[[fault]]
+name = "unclocked_register"
+build = "python3 tests/faults/unclocked_register.py"
+command = "make flow-eom_lane"
+says = "FAIL eom_lane unclocked register/latch pin"
+needs = ["build/eom_lane/placed.def", "build/eom_lane/floorplan.def"]
