@@ -63,3 +63,14 @@ eom_lane-eco-3,eom_lane,final after ECO (LVT trees; rebuilt on a new machine),,,
 eom_lane-eco-4,eom_lane,final after ECO (SLVT trees; ports straight to the muxes),29.6,0.0,14.0,,,6498.1,eom_lane-clock-tree.rst
 eom_lane-eco-5,eom_lane,final after ECO (SLVT trees; one port buffer ahead of each mux),25.6,0.0,14.1,,,6495.5,eom_lane-clock-tree.rst
 eom_lane-signoff-10,eom_lane,whole sign-off with record (eom_lane-eco-5),28.9,0.0,12.9,,0,6451.5,eom_lane-signoff-whole.rst
+elara_eom-clock-5,elara_eom,clock trees (SLVT trunk and tree; RVT scan mux; lane without port buffers),,,,,,,elara_eom-clock-insertion.rst
+elara_eom-route-7,elara_eom,routed (extracted; elara_eom-clock-5),-34.5,,,,,,elara_eom-clock-insertion.rst
+elara_eom-clock-6,elara_eom,clock trees (SLVT scan mux; memories on BUFx12f),,,,,,,elara_eom-clock-insertion.rst
+elara_eom-route-8,elara_eom,global route repaired (elara_eom-clock-6),-10.9,-14.0,,,,124118.7,elara_eom-clock-insertion.rst
+elara_eom-clock-7,elara_eom,clock trees (lane eom_lane-eco-5),-30.2,-200.5,37.1,,,121949.9,elara_eom-clock-insertion.rst
+elara_eom-route-9,elara_eom,routed (extracted; elara_eom-clock-7),-116.8,-10702.7,42.7,,,124233.3,elara_eom-clock-insertion.rst
+elara_eom-clock-8,elara_eom,clock trees (memories on leaf copies again),0.0,0.0,36.4,,,122059.8,elara_eom-clock-insertion.rst
+elara_eom-route-10,elara_eom,routed (extracted; elara_eom-clock-8),-121.2,-8169.7,37.7,,,124195.6,elara_eom-clock-insertion.rst
+elara_eom-early-4,elara_eom,early sign-off (placed top of elara_eom-clock-8; gated scan outputs),,,,,,,elara_eom-clock-insertion.rst
+elara_eom-route-11,elara_eom,routed (extracted; no repair_design at global route),-12.2,-64.2,36.5,,0,122780.3,elara_eom-clock-insertion.rst
+elara_eom-eco-6,elara_eom,final after ECO (extracted; elara_eom-route-11),42.8,0.0,24.9,,0,162380.6,elara_eom-clock-insertion.rst

@@ -39,15 +39,12 @@ input_ns = [0.0, 0.48]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
-# The phase outputs count from the scan_clk port in shift mode, as they
-# count from their rx_clk port in func mode
 [[timing.port]]
 name = "phase*"
 modes = ["shift"]
 output_ns = [0.0, 0.54]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
-against = "pin"
 
 [[timing.port]]
 name = "*rst*n*"
@@ -150,3 +147,19 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 workload = "+test=accept +workload +seed=1 +apb_ns=5"
 from_ns = "dwell_start_ns"
 to_ns = "dwell_end_ns"
+
+# Own checks' planted faults
+[[fault]]
+name = "accept_lost_word"
+build = "patch -p1 < tests/faults/accept_lost_word.patch"
+command = "make check-accept"
+says = "32 hits lost"
+
+[[fault]]
+name = "gray_bit_long"
+build = "python3 tests/faults/gray_bit_long.py"
+command = "make measure-eom_lane"
+says = "FAIL eom_lane.measure.write_gray_skew"
+needs = ["build/signoff/eom_lane/report.json", "build/signoff/eom_lane/layout/final.def",
+    "build/signoff/eom_lane/layout/final.v", "build/signoff/eom_lane/parasitics/SS.spef",
+    "build/signoff/eom_lane/parasitics/FF.spef"]

@@ -156,9 +156,11 @@ clock_tree_synthesis -clk_nets [list [$core_root getName] [$apb_root getName]] -
 report_cts -out_file $build_dir/reports/clocked_cts.txt
 
 # Hang each memory beside the nearest register of the tree
-# A strong buffer on that register's leaf net drives the memory's clock pin,
-# so the memory sees about the register's arrival. A copy of the leaf
-# buffer itself, often a BUFx4, took 78 ps to drive the memory's pin.
+# A copy of that register's leaf buffer, fed from the same net, drives the
+# memory's clock pin. The memory's pin is a large load, so the copy clocks it
+# about 40 ps after the register, which the write paths into the memories
+# need: with a BUFx12f in its place the memories came with the registers, and
+# the read-modify-write paths into them missed setup by 117 ps after routing.
 set register_pins {}
 foreach iterm [clock_sinks $core_root] {
     if {![[[$iterm getInst] getMaster] isBlock]} {
@@ -179,7 +181,7 @@ foreach iterm $memory_clocks {
     }
     set leaf [[[$nearest getNet] getFirstOutput] getInst]
     $iterm connect [[input_iterm $leaf] getNet]
-    set buffer [place_buffer BUFx12f_ASAP7_75t_SL memory_clock [list $iterm] $x $y]
+    set buffer [place_buffer [[$leaf getMaster] getName] memory_clock [list $iterm] $x $y]
     puts "clock: [iterm_name $iterm] beside [iterm_name $nearest], [format %.1f $nearest_distance] um away"
 }
 detailed_placement

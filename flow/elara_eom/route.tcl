@@ -27,9 +27,12 @@ report_reset_delays $build_dir/reports/global_route_reset.txt
 report_clock_figures $build_dir/reports/global_route_trees.txt $core_root $apb_root $lane_pins $lane_lib
 
 # Repair on the global routes
+# Timing only: repair_design on the global routes' estimate found 4,077
+# long wires and put 26,394 buffers into 21,034 nets, which overflowed the
+# clean global routes by about 5,000 tracks and left setup worse than before
+# it. The ECO repairs slew and capacitance on extracted wires.
 set hold_margin 10
 global_route -start_incremental
-repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
