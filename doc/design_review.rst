@@ -127,7 +127,10 @@ model or flow run that covers it; :doc:`verification` describes the runs.
        sign-off outputs of ``elara_eom-signoff-whole-2``
        (``make measure-elara_eom``, flat): 686.8 ps to the latest sink at
        SS, over the 650 ps limit, with the lane tree at 323.4 ps against
-       its 320 ps.
+       its 320 ps. With the lane's port buffers and SLVT trees
+       (278.7 ps, ``eom_lane-signoff-10``) and an SLVT trunk, the flow
+       gives 599.7 ps on the top's current layout
+       (``runs/elara_eom-clock-insertion.rst``).
    * - R13
      - The top must carry every lane's current to the lane pins on M6 and
        M7, and a top fed at every strap shows no drop.

@@ -8,84 +8,75 @@ in Q-scale, and keeps bathtub contours of the three eyes at four BERs in a
 table that you read over APB. The top `elara_eom` places eight copies of one
 hardened lane partition `eom_lane` and 17 SRAM macros.
 
-![the routed lane eom_lane](doc/images/eom_lane_routed.png)
+![the routed top elara_eom](doc/images/elara_eom_routed.png)
 
 ## Status
 
 The RTL of both levels is written at full size (`N_BINS` = 32, set from the
 lane's trial synthesis), with its specification in `doc/`, a bit-exact
 reference model, model-checked bank and read-modify-write protocols, and a
-self-checking testbench of twelve runs. Both levels are taken through scan
-stitching, clock trees, routing and an ECO to GDS: the lane at 37,987 cells,
-the top on the lane's hand-off views with eight lanes and 17 memories on an
-L-shaped die. Both were built from an empty build folder on the committed
-files for the figures below. The RTL is frozen at commit e8f32e5: a later
-change to `rtl/` needs a reason from a report, a review or a failing test,
-named in its commit.
+self-checking testbench of twelve runs plus a long acceptance run against
+the reference model. Both levels are taken through scan stitching, clock
+trees, routing and an ECO to GDS: the lane at 37,987 cells, the top on the
+lane's hand-off views with eight lanes and 17 memories on an L-shaped die.
+The RTL is frozen at commit e8f32e5: a later change to `rtl/` needs a reason
+from a report, a review or a failing test, named in its commit.
 
 Closed:
 
-- The lane is signed off: `SIGNOFF PASS eom_lane` with `--record`
-  (`runs/eom_lane-signoff-whole.rst`), and again on the lane rebuilt on a
-  new machine (27 passed, every figure within 2% of the record): setup
-  +34.4 ps at SS and hold +12.5 ps at FF in both modes, DRC and LVS clean,
-  IR drop 0.19% against its 0.5% share, gate-level simulation,
-  equivalence, crossings, power, coverage and mutants.
-- The top's whole runs with `--record` on its final layout
-  (`elara_eom-signoff-whole-2` and `-3`, `runs/elara_eom-signoff-whole.rst`)
-  passed 27 checks: slack in both modes at SS, TT and FF (setup +20.1 ps, hold
-  +21.3 ps), DRC, LVS, IR drop (1.69% at its own feed points, limit
-  2.5%), power (163.9 mW at TT), crossings, clocks, electrical (536 port
-  buffers), routing, grid, levels, goals, equivalence, bench, coverage,
-  gate-level simulation and mutants.
-- Func mode holds `scan_clk` idle at the top as the lane does, so the
-  lanes' scan arcs no longer make crossings at their pins; the early
-  sign-off of the placed top passes with one early pending row
-  (`runs/elara_eom-early.rst`).
-- The lane's hand-off views carry the scan clock's arcs as well as the
-  functional ones (one view a corner, func and shift written in sessions of
-  their own and merged), so the top times the lanes' chains in shift mode.
-- The raw `core_rst_n` reaches every lane inside its 600 ps bound on a
-  repeater chain on M6 and M7.
-- The four cases of the plan's second review each ran on the design and
-  passed (`doc/design_review.rst`, S1 to S4).
-- Scan chains are stitched at both levels (lane 4 x 1,864 and 1,101; top
-  4 x 2,180 and 94), and the shift and four-state reset simulations of both
-  levels' final netlists pass (`make check-scan check-reset
-  SIM_STAGE=final`).
-- Summed over the levels, the static IR drop is 0.414% of VDD and 0.428%
-  of VSS against 3% (own measurement on both sign-off runs).
+- The lane is signed off on its current layout: `SIGNOFF PASS eom_lane`,
+  27 passed, with `--record` (`eom_lane-signoff-10`,
+  `runs/eom_lane-signoff-whole.rst`): setup +28.9 ps at SS and hold
+  +12.9 ps at FF in both modes, DRC and LVS clean, power 20.89 mW over the
+  top's dwell, IR drop 0.33% against its 0.5% share, gate-level
+  simulation, equivalence, crossings, coverage and mutants. Its own checks'
+  planted faults pass the sign-off's `faults` check (4 of 4, run alone on
+  the same configuration).
+- The lane's clock roots: one port buffer ahead of each clock mux and SLVT
+  trees take its latest core register from 349.6 to 298.2 ps (flow) and
+  278.7 ps on the sign-off outputs, against its 300 ps share
+  (`runs/eom_lane-clock-tree.rst`).
+- Every scan chain, the lanes' and the top's, ends in a gate that holds its
+  scan output at 0 while `scan_mode` is 0, as the RTL gives it, so no
+  functional path ends at a scan port in func mode; the early sign-off of
+  the placed top passes `sdc` and `constrained` with no early pending row
+  (`elara_eom-early-4`).
+- The acceptance run of the specification: 12,288 slots with the lanes from
+  -100 to +100 ppm (2.46 words of drift), first tags 8 words apart in both
+  directions and a tag wrap inside the window; every bin and result row
+  equals the reference model, with no hit lost or duplicated (`make
+  check-accept`, about 25 s, in CI; a planted lost word fails it).
+- The top's layout on the rebuilt trees (`elara_eom-eco-6`, commit
+  782144b): setup +42.8 ps, hold +24.9 ps, no routing or electrical
+  violation, core insertion 599.7 ps with 45.0 ps of skew on the flow's
+  extraction (`runs/elara_eom-clock-insertion.rst`).
+- Scan chains are whole at both levels (lane 1,864 x 3, 1,863 and 1,101;
+  top 2,180 x 4 and 94; 40 lane chains joined), and the shift and
+  four-state reset simulations of the lane's final netlist pass.
+- The own checks fail on a pending row whose item they find met, as the
+  sign-off command does, and each has a bad input that must fail.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top is not signed off. Its last whole run (`elara_eom-signoff-whole-3`,
-  same layout, `runs/elara_eom-signoff-whole.rst`) passed the same 27
-  checks and ended `SIGNOFF FAIL` on two items: `constrained` is open only
-  on the lanes' scan outputs `scan_out[0]` to `[39]`, which have no func
-  budget (one cycle of their chain's clock is met by 9 of 40 and missed by
-  up to 984.9 ps on the final layout, `runs/elara_eom-scan-out.rst`); and
-  `sdc` fails on the top's own chain outputs `scan_out[40]` to `[44]`,
-  whose func budget of a whole cycle ([0, 0] ns) the command does not take
-  as a budget, and on the phase outputs in shift mode, which count from the
-  `scan_clk` port and so read a min of 0.597 ns against the mean arrival at
-  the top's registers where 0 is asked. Each is a pending row; the first of
-  the `sdc` rows was added after the run.
-- Core clock insertion: the top 686.8 ps against 650 ps (flat, skew
-  56.8 ps against 120 ps), the lane 323.4 ps against 320 ps (own
-  measurements on the sign-off outputs).
-- Flat timing (own script, sign-off outputs) misses only on port paths
-  whose `at_mean_arrival` reference lands on a lane register in the flat
-  session: setup on `mon*` by 171.4 ps at SS (design review R10), hold by
-  2.1 ps (func, `scan_out[41]`) and 9.9 ps (shift, `scan_in[40]`) at FF.
-- The bench's twelve runs take 57 s at the top and 48 s at the lane, over
-  the 40 s aimed at.
+- The top is not signed off. Its whole run on `elara_eom-eco-6`
+  (`elara_eom-signoff-whole-4`) had not ended when this was written; the
+  last whole run that ended is `elara_eom-signoff-whole-3` on an older
+  layout (`runs/elara_eom-signoff-whole.rst`).
+- The phase outputs in shift mode count from the `scan_clk` port, as in
+  func mode they count from their rx_clk port, but the locked `phase*`
+  entry sets no `against = "pin"` and the lock check refuses that key in
+  the project's own shift entry, so `sdc` reads their delay against the
+  mean arrival at the top's registers (pending, with the reason).
+- Core clock insertion of the top: 686.8 ps against 650 ps in the last own
+  flat measurement on sign-off outputs (older layout); the flow gives
+  599.7 ps on the current layout, and no sign-off run has confirmed it.
+- Flat timing (own script) on the current layouts has not been run.
+- The bench's twelve runs take 57 s at the top and 48 s to 90 s at the
+  lane, over the 40 s aimed at.
 
-The figures come from the runs recorded in `runs/`: the lane's layout of
-commit 8faf7fc (rebuilt unchanged), and the top's layout and whole run
-(`elara_eom-signoff-whole-2`) of commit 47c22bc, with the own measurements
-on the sign-off outputs of both. The mutant and coverage figures are those
-of `doc/verification.rst` (commit 7890f9e); the same whole run passed both
-checks again, with 3 of the 30 drawn mutants surviving.
+The figures name their runs in `runs/`. The lane's figures are those of
+`eom_lane-signoff-10` (layout `eom_lane-eco-5`, commit e2e643f), and the
+top's flow figures those of `elara_eom-eco-6` (commit 782144b).
 
 ## RTL freeze
 
@@ -99,21 +90,21 @@ flows, constraints and the bench may still change.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +34.4 ps, sign-off on the final layout | `runs/eom_lane-signoff.rst` |
-| Hold at FF, lane | met at sign-off | +12.5 ps, sign-off, both modes | `runs/eom_lane-signoff.rst` |
-| core_clk setup and hold, top | met at sign-off | +20.1 ps and +21.3 ps, sign-off, both modes | `runs/elara_eom-signoff-whole.rst` |
+| core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +28.9 ps (`eom_lane-signoff-10`) | `runs/eom_lane-signoff-whole.rst` |
+| Hold at FF, lane | met at sign-off | +12.9 ps, both modes (`eom_lane-signoff-10`) | `runs/eom_lane-signoff-whole.rst` |
+| core_clk setup and hold, top | met at sign-off | flow +42.8 ps and +24.9 ps on the current layout (`elara_eom-eco-6`); sign-off +20.1 ps and +21.3 ps on the older layout (`elara_eom-signoff-whole-3`) | `runs/elara_eom-clock-insertion.rst`, `runs/elara_eom-signoff-whole.rst` |
 | Crossing and reset bounds | 600 ps | met (sign-off crossings and slack); raw reset to lane 7 +188.7 ps (flow, extracted, earlier layout) | `runs/elara_eom_ports_trunk.rst` |
 | Throughput | 4 hits a lane word | 4.0 (bench workload run) | `signoff run --only bench` |
-| Hits lost or duplicated with 8 words of skew and the ppm spread | none | none, every bin of every lane (bench run `test=accept`) | `doc/verification.rst` |
+| Hits lost or duplicated with 8 words of skew and the ppm spread | none | none in 8 lanes over 12,288 slots, every bin and result row equal to the reference model (`make check-accept`, seed 1) | `doc/verification.rst` |
 | Lane size | about 36,000 instances | 37,987 cells at `N_BINS` = 32 | lane sign-off figures |
-| Partition utilization | 62% after routing | 61.2% | `runs/eom_lane-signoff.rst` |
-| Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 323.4 ps, rx 251.2 ps, skew 14.1 ps and 8.1 ps (own measurement, sign-off outputs) | `make measure-eom_lane` |
-| Top core clock | insertion 650 ps, skew 120 ps | 686.8 ps, 56.8 ps (own flat measurement, sign-off outputs) | `make measure-elara_eom` |
-| Gray pointer bit-to-bit skew | 200 ps | 19.1 ps write, 15.2 ps read (lane sign-off outputs) | `make measure-eom_lane` |
+| Partition utilization | 62% after routing | 60.98% (`eom_lane-signoff-10`) | `make measure-eom_lane` |
+| Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 278.7 ps, rx 215.7 ps, skew 17.4 ps and 9.8 ps (own measurement, `eom_lane-signoff-10`) | `make measure-eom_lane` |
+| Top core clock | insertion 650 ps, skew 120 ps | flow 599.7 ps, 45.0 ps on the current layout (`elara_eom-eco-6`); own flat measurement 686.8 ps, 56.8 ps on the older layout (`elara_eom-signoff-whole-2`) | `runs/elara_eom-clock-insertion.rst` |
+| Gray pointer bit-to-bit skew | 200 ps | 18.3 ps write, 4.0 ps read (`eom_lane-signoff-10`) | `make measure-eom_lane` |
 | Top channels | at most 10 um | 8.046 um between lanes, 8.100 um under the PLL | `make measure-elara_eom` |
-| SLVT share | at most 35% of cells | 12.9% (lane), 24.3% (top), sign-off layouts | `make measure-eom_lane`, `make measure-elara_eom` |
+| SLVT share | at most 35% of cells | 11.0% (lane, `eom_lane-signoff-10`), 24.3% (top, older layout) | `make measure-eom_lane`, `make measure-elara_eom` |
 | Spilled carry written | within 8 core cycles | 3 edges in the lane plus 4 in the top (5 for lanes 5 to 7), asserted in every bench run | `doc/lane.rst`, `doc/top.rst` |
-| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.19%, top 1.69% (sign-off); summed 0.414% VDD, 0.428% VSS | `make measure-elara_eom` |
+| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.33% over the dwell (`eom_lane-signoff-10`); top 1.69% and summed 0.414% VDD, 0.428% VSS on the older layouts, with the lane's power of the whole run | `make measure-elara_eom` |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 95%, lane 90% and 90% | `doc/verification.rst` |
 | Coverage | 90% of lines and branches | 99.1% and 98.2% | `doc/verification.rst` |
 
@@ -127,9 +118,10 @@ OpenROAD draw the pictures, and Verilator runs the bench under `signoff`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, in two tracks side by side: the function checks (bench, coverage and the top's mutants) and the RTL reset simulation; and the lane to GDS and views, the top to placement on them, the early sign-off, the layout, flow and measurement checks, equivalence, and the bad inputs that must fail. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command, in two tracks side by side: the function checks (bench, coverage and the top's mutants), the RTL reset simulation and the acceptance run; and the lane to GDS and views, the top through routing and the ECO on them at full size, the early sign-off, the layout, flow and measurement checks on the placed and final layouts, equivalence of the final netlists, and the bad inputs that must fail. It ends with a line `N passed, N failed`. The layout track has not been timed end to end in CI: on this machine the lane's flow took about 10 minutes and the top's about 35 (routing and ECO 21 of them, `elara_eom-eco-6`), so CI takes about 45 minutes, over the 30 minutes aimed at. |
 | `make signoff` | Both levels to GDS, the sign-off command whole on the lane and then the top, the scan shift and reset simulations of the final netlists, the own measurements and flat timing. |
 | `make measure-eom_lane`, `make measure-elara_eom`, `make flat-timing` | The own measurements of clock trees, Gray pointers, utilization, channels, SLVT share, summed IR drop and flat timing, from each level's sign-off outputs (`MEASURE_FROM=placed` or a later stage reads the flow's own). |
+| `make check-accept` | The acceptance run against the reference model (`check-accept-bad` plants a lost word, which must fail). |
 | `make check-scan`, `make check-reset` | Scan shift and four-state reset simulations of both levels' netlists (`SIM_STAGE=final` for the final ones). |
 | `make place-LEVEL`, `clock-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `gds-LEVEL` | The flow of one level (`eom_lane` or `elara_eom`) up to that stage; `views-eom_lane` writes the lane's abstract and timing views. Each stage reruns only when the content of its inputs changes. |
 | `make check-eom_lane` | The floorplan and scan targets of the placed lane. |
