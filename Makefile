@@ -11,6 +11,7 @@ include flow/stages.mk
 include flow/measure.mk
 include flow/elara_eom/elara_eom.mk
 include formal/model.mk
+include flow/handoff.mk
 
 SHELL := bash
 .DELETE_ON_ERROR:
