@@ -427,3 +427,235 @@ A carry is written to its bank within 8 core cycles of the edge that sets
 its flag, when no other row is pending: at most 3 cycles in the lane, up to
 the edge that launches ``spill_valid``, and at most 5 in the top, including
 the extra register stage of lanes 5 to 7.
+
+Port timing
+-----------
+
+Each port of both levels has a clock, a budget and a reference point in
+each mode. The budget is the input or output delay that the constraints set,
+as a minimum and a maximum in ns. It counts either from the clock's port,
+with no clock latency (``port`` in the table), or from the mean clock arrival
+at the registers of the same level on that clock (``mean``). For a port of
+``elara_eom`` that mean is taken over the top's registers alone, not over a
+lane's, and for a port of ``eom_lane`` over the lane's registers. In shift
+mode all ports are timed on scan_clk. The table also shows where case
+analysis holds a port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 6 10 12 12 10 12
+
+   * - Level
+     - Ports
+     - Dir
+     - Func clock
+     - Func (ns)
+     - Func reference
+     - Shift (ns)
+     - Shift reference
+   * - top
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[15:0]``,
+       ``apb_pwdata[31:0]``
+     - in
+     - apb_clk
+     - 0 / 2.5
+     - mean
+     - 0 / 2.5
+     - mean
+   * - top
+     - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, ``irq``
+     - out
+     - apb_clk
+     - 0 / 2.75
+     - mean
+     - 0 / 2.75
+     - mean
+   * - top
+     - ``mon<i>_valid``, ``mon<i>_sample[31:0]``, ``mon<i>_decision[7:0]``,
+       ``mon<i>_prior[1:0]``, ``mon<i>_tag[15:0]``
+     - in
+     - rx_clk<i>
+     - 0 / 0.48
+     - ``rx_clk<i>`` port
+     - 0 / 0.48
+     - mean
+   * - top
+     - ``phase<i>_code[4:0]``, ``phase<i>_load``
+     - out
+     - rx_clk<i>
+     - 0 / 0.54
+     - ``rx_clk<i>`` port
+     - 0 / 0.54
+     - ``scan_clk`` port
+   * - top
+     - ``scan_in[44:0]``
+     - in
+     -
+     - held at 0
+     -
+     - 0 / 5
+     - mean
+   * - top
+     - ``scan_out[43:0]``
+     - out
+     - core_clk
+     - 0 / 0.3545
+     - mean
+     - 0 / 5
+     - mean
+   * - top
+     - ``scan_out[44]``
+     - out
+     - apb_clk
+     - 0 / 2.75
+     - mean
+     - 0 / 5
+     - mean
+   * - top
+     - ``core_rst_n``
+     - in
+     - core_clk
+     - 0 / 0, bound 0.6
+     - ``core_clk`` port
+     - 0 / 5, held at 1
+     - ``scan_clk`` port
+   * - top
+     - ``apb_presetn``
+     - in
+     - apb_clk
+     - 0 / 0, bound 0.6
+     - ``apb_clk`` port
+     - 0 / 5, held at 1
+     - ``scan_clk`` port
+   * - top
+     - ``rx_rst_n<i>``
+     - in
+     - rx_clk<i>
+     - 0 / 0, bound 0.6
+     - ``rx_clk<i>`` port
+     - 0 / 5, held at 1
+     - ``scan_clk`` port
+   * - top
+     - ``scan_mode``, ``scan_en``
+     - in
+     -
+     - held at 0
+     -
+     - held at 1
+     -
+   * - lane
+     - ``mon_*``
+     - in
+     - rx_clk
+     - 0 / 0.48
+     - ``rx_clk`` port
+     - 0 / 0.48
+     - ``scan_clk`` port
+   * - lane
+     - ``phase_*``
+     - out
+     - rx_clk
+     - 0 / 0.54
+     - ``rx_clk`` port
+     - 0 / 0.54
+     - ``scan_clk`` port
+   * - lane
+     - ``ctl_*``
+     - in
+     - core_clk
+     - 0 / 0.3545
+     - mean
+     - 0 / 0.3545
+     - mean
+   * - lane
+     - ``sts_*``, ``spill_*``
+     - out
+     - core_clk
+     - 0 / 0.3545
+     - mean
+     - 0 / 0.3545
+     - mean
+   * - lane
+     - ``scan_in[4:0]``
+     - in
+     -
+     - held at 0
+     -
+     - 0 / 5
+     - mean
+   * - lane
+     - ``scan_out[3:0]``
+     - out
+     - core_clk
+     - 0 / 0.3545
+     - mean
+     - 0 / 5
+     - mean
+   * - lane
+     - ``scan_out[4]``
+     - out
+     - rx_clk
+     - 0 / 0.54
+     - mean
+     - 0 / 5
+     - mean
+   * - lane
+     - ``core_rst_n``
+     - in
+     - core_clk
+     - 0 / 0, bound 0.6
+     - ``core_clk`` port
+     - 0 / 0, bound 0.6
+     - ``scan_clk`` port
+   * - lane
+     - ``rx_rst_n``
+     - in
+     - rx_clk
+     - 0 / 0, bound 0.6
+     - ``rx_clk`` port
+     - 0 / 0, bound 0.6
+     - ``scan_clk`` port
+   * - lane
+     - ``scan_mode``, ``scan_en``
+     - in
+     -
+     - held at 0
+     -
+     - held at 1
+     -
+
+The clock ports have no budget. core_clk, apb_clk and the rx_clk ports are
+held at 0 in shift mode, and scan_clk is held at 0 in func mode.
+
+The top has no rx_clk registers, so its ``mon<i>`` and ``phase<i>`` ports
+count from the ``rx_clk<i>`` port in func mode. Each runs through a port
+buffer to the lane, which times the same pins against its ``rx_clk`` port
+and pads hold behind them for its clock insertion. In shift mode each
+lane takes scan_clk on a branch of its own, about 0.6 ns ahead of the mean
+arrival at the top's registers, so the phase outputs count from the
+``scan_clk`` port there. The monitor inputs keep the mean of the top's
+registers in shift mode, as the scan inputs do.
+
+Each scan chain ends in a gate that holds its ``scan_out`` at 0 while
+``scan_mode`` is 0, so in func mode no path reaches ``scan_out[44:0]`` of
+the top or ``scan_out[4:0]`` of a lane. Their func budgets serve only to
+constrain all outputs. Chain 44 of the top runs on apb_clk and takes the
+budget of the APB outputs. Chain 4 of the lane runs on rx_clk and takes that
+of the phase outputs, and the other chains take that of the lane's core_clk
+outputs.
+
+Each raw reset enters only the first stages of its synchronizers. It is
+bounded to 0.6 ns from the port to those stages, with clock latency left
+out and no hold check, and its input delay of 0 only gives it a clock. In
+shift mode case analysis holds the top's raw resets released, so the tester
+must keep them high while it shifts. Also in shift mode, the top's
+paths through the lanes' ``ctl_*``, ``sts_*`` and ``spill_*`` pins are
+false paths, because ``scan_en`` holds all scan flip-flops on their scan
+inputs.
+
+The sign-off configurations of both levels hold the constraints to these
+budgets, with ``against = "pin"`` for the lane's ``mon_*`` and ``phase_*``
+ports and for the top's phase outputs in shift mode. Flat timing of the whole
+block (``make flat-timing``) reads the top's constraints with the lanes'
+registers left out of the means, and fails if a port delay counts from
+another reference than the table gives.

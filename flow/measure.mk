@@ -102,7 +102,8 @@ measure-elara_eom: $(call measure_top_done,$(MEASURE_FROM)) \
 		--liberty $(measure_typical_lib) || status=1; \
 	exit $$status
 
-# Slack of the flat top in both modes at both corners
+# Slack of the flat top in both modes at both corners, and the reference of
+# each port budget, against the interface timing table
 flat-timing: $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(MEASURE)/flat_$(mode)_$(corner).tsv))
 	$(PYTHON) scripts/measure_flat.py $(addprefix --table ,$^) --stage $(MEASURE_FROM)
 
@@ -139,31 +140,44 @@ $(MEASURE_BAD)/flat_func_SS.tsv: $(measure_base)/flat/elara_eom.v $(measure_base
 $(MEASURE_BAD)/signoff/elara_eom/report.json: tests/measure/ir_outputs.py
 	$(PYTHON) tests/measure/ir_outputs.py $(MEASURE_BAD)/signoff --top-pct 2.7 2.1
 
-# Each measurement on its bad input, with no pending row, which must fail:
-# a lane moved 30 um east, one Gray bit's net and the lane's spill_valid net
-# made 60 times as long, and a top that drops 2.7% at lane 5. The target
-# fails only when every check failed on its planted fault. Where the bad
-# inputs can't be made it passes, so that the bad-input step reports it.
+# Each measurement on its bad input, which must fail: a lane moved 30 um
+# east, one Gray bit's net and the lane's spill_valid net made 60 times as
+# long, and a top that drops 2.7% at lane 5. The pending list holds no row
+# of a planted fault, and one row of a target that each bad input still
+# meets, which must fail as stale. The target fails only when every planted
+# fault and every stale row was caught. Where the bad inputs can't be made it
+# passes, so that the bad-input step reports it.
 .PHONY: measure-bad-inputs
 measure-bad-inputs: $(MEASURE_BAD)/elara_eom_moved.def $(MEASURE_BAD)/lane_gray_SS.tsv \
 	$(MEASURE_BAD)/flat_func_SS.tsv $(MEASURE_BAD)/signoff/elara_eom/report.json ;
 
+measure_stale_rows := elara_eom.measure.slvt_share eom_lane.measure.read_gray_skew \
+	elara_eom.measure.boundary_hold elara_eom.measure.ir_drop_VSS
+measure_stale = grep -q "^FAIL $(1): .*pending row $(1) is no longer needed" $(2)
+
 measure-bad:
 	@if ! $(MAKE) --no-print-directory measure-bad-inputs; then \
 		echo "measure-bad: the bad inputs could not be made, so no planted fault was checked"; exit 0; fi; \
-	caught=0; \
+	for row in $(measure_stale_rows); do echo "$$row  stale row of the bad-input case"; done > $(MEASURE_BAD)/stale.pending; \
+	caught=0; stale=0; \
 	$(PYTHON) scripts/measure_layout.py --level elara_eom --def $(MEASURE_BAD)/elara_eom_moved.def --lef $(measure_lane_lef) \
-		--stage "placed, lane 3 moved" --pending /dev/null > $(MEASURE_BAD)/layout.txt; status=$$?; cat $(MEASURE_BAD)/layout.txt; \
+		--stage "placed, lane 3 moved" --pending $(MEASURE_BAD)/stale.pending > $(MEASURE_BAD)/layout.txt; status=$$?; \
+	cat $(MEASURE_BAD)/layout.txt; \
 	[ $$status -ne 0 ] && grep -q "^FAIL elara_eom.measure.lane_channels" $(MEASURE_BAD)/layout.txt && caught=$$((caught + 1)); \
+	[ $$status -ne 0 ] && $(call measure_stale,elara_eom.measure.slvt_share,$(MEASURE_BAD)/layout.txt) && stale=$$((stale + 1)); \
 	$(PYTHON) scripts/measure_clocks.py --lane $(MEASURE_BAD)/lane_gray_SS.tsv --stage "placed, long Gray bit" \
-		--pending /dev/null > $(MEASURE_BAD)/clocks.txt; status=$$?; cat $(MEASURE_BAD)/clocks.txt; \
+		--pending $(MEASURE_BAD)/stale.pending > $(MEASURE_BAD)/clocks.txt; status=$$?; cat $(MEASURE_BAD)/clocks.txt; \
 	[ $$status -ne 0 ] && grep -q "^FAIL eom_lane.measure.write_gray_skew" $(MEASURE_BAD)/clocks.txt && caught=$$((caught + 1)); \
+	[ $$status -ne 0 ] && $(call measure_stale,eom_lane.measure.read_gray_skew,$(MEASURE_BAD)/clocks.txt) && stale=$$((stale + 1)); \
 	$(PYTHON) scripts/measure_flat.py --table $(MEASURE_BAD)/flat_func_SS.tsv --stage "placed, long spill_valid" \
-		--pending /dev/null > $(MEASURE_BAD)/flat.txt; status=$$?; cat $(MEASURE_BAD)/flat.txt; \
+		--pending $(MEASURE_BAD)/stale.pending > $(MEASURE_BAD)/flat.txt; status=$$?; cat $(MEASURE_BAD)/flat.txt; \
 	[ $$status -ne 0 ] && grep -q "^FAIL elara_eom.measure.boundary_setup: .*spill_valid" $(MEASURE_BAD)/flat.txt && caught=$$((caught + 1)); \
+	[ $$status -ne 0 ] && $(call measure_stale,elara_eom.measure.boundary_hold,$(MEASURE_BAD)/flat.txt) && stale=$$((stale + 1)); \
 	$(PYTHON) scripts/measure_ir.py --lane-report $(MEASURE_BAD)/signoff/eom_lane/report.json \
 		--top-report $(MEASURE_BAD)/signoff/elara_eom/report.json --top-ir $(MEASURE_BAD)/signoff/elara_eom/ir \
-		--liberty $(measure_typical_lib) --pending /dev/null > $(MEASURE_BAD)/ir.txt; status=$$?; cat $(MEASURE_BAD)/ir.txt; \
+		--liberty $(measure_typical_lib) --pending $(MEASURE_BAD)/stale.pending > $(MEASURE_BAD)/ir.txt; status=$$?; \
+	cat $(MEASURE_BAD)/ir.txt; \
 	[ $$status -ne 0 ] && grep -q "^FAIL elara_eom.measure.ir_drop_VDD" $(MEASURE_BAD)/ir.txt && caught=$$((caught + 1)); \
-	echo "measure-bad: $$caught of 4 planted faults caught"; \
-	[ $$caught -ne 4 ]
+	[ $$status -ne 0 ] && $(call measure_stale,elara_eom.measure.ir_drop_VSS,$(MEASURE_BAD)/ir.txt) && stale=$$((stale + 1)); \
+	echo "measure-bad: $$caught of 4 planted faults and $$stale of 4 stale rows caught"; \
+	[ $$caught -ne 4 ] || [ $$stale -ne 4 ]

@@ -72,8 +72,22 @@ proc read_lane_exceptions {instance} {
 }
 
 # Read the constraints of the mode
+# Hide the lanes' registers from all_registers while the top's constraints
+# are read, so that at_mean_arrival takes its mean over the top's registers
+# alone, as in the top's own sessions, where each lane is a macro. A clock
+# that reaches no register of the top (rx_clk<i>) then stays on its port.
+# The constraints are read once and as they stand, since the timer can't
+# replace a port delay that has a reference pin.
 set ::clock_tree_built $tree
+rename ::all_registers ::design_all_registers
+proc ::all_registers {args} {
+    lmap object [design_all_registers {*}$args] {
+        expr {[string match u_lane_*/* [get_full_name $object]] ? [continue] : $object}
+    }
+}
 read_sdc constraints/elara_eom.sdc
+rename ::all_registers {}
+rename ::design_all_registers ::all_registers
 foreach lane $lanes {
     read_lane_exceptions u_lane_$lane
 }
@@ -84,12 +98,20 @@ foreach lane $lanes {
 read_parasitics
 puts "measure: flat elara_eom, $mode at $corner, clock tree built: $tree"
 
-# Start the table with the session and the drivers that lack parasitics
+# Write the constraints as the timer holds them
+# Only these show the reference pin of each port delay, which the judging
+# script holds to the interface timing table.
 file mkdir [file dirname $table]
+set written [file rootname $table]_constraints.sdc
+write_sdc $written
+puts "measure: wrote the constraints as read to $written"
+
+# Start the table with the session and the drivers that lack parasitics
 set channel [open $table.new w]
 puts $channel [join [list setting mode $mode] \t]
 puts $channel [join [list setting corner $corner] \t]
 puts $channel [join [list setting tree $tree] \t]
+puts $channel [join [list setting constraints [file tail $written]] \t]
 foreach {kind pattern} {unannotated {Found (\d+) unannotated} partial {Found (\d+) partially}} {
     if {![regexp $pattern $annotation -> count]} {
         error "measure: no count of $kind drivers in the annotation report"
@@ -97,10 +119,17 @@ foreach {kind pattern} {unannotated {Found (\d+) unannotated} partial {Found (\d
     puts $channel [join [list figure ${kind}_drivers $count] \t]
 }
 
-# Record the slack of the whole design
+# Record the slack of the whole design and its worst paths
 foreach {side name} {max setup min hold} {
     puts $channel [join [list figure ${name}_wns_ps [format %.2f [worst_slack -$side]]] \t]
     puts $channel [join [list figure ${name}_tns_ps [format %.2f [total_negative_slack -$side]]] \t]
+    set ends [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+    foreach end $ends {
+        puts $channel [join [list path worst_$name [format %.2f [get_property $end slack]] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]] \t]
+    }
+    report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew capacitance net} -digits 1 > [file rootname $table]_worst_$name.rpt
 }
 
 # Record the worst paths through the lanes' pins, and report them in full
