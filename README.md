@@ -55,6 +55,11 @@ Closed:
   four-state reset simulations of the lane's final netlist pass.
 - The own checks fail on a pending row whose item they find met, as the
   sign-off command does, and each has a bad input that must fail.
+- eqcheck proves both final netlists equal to the RTL (lane 22 s, top
+  33 s), and CI now takes the top through routing and the ECO.
+- The hand-off views of both levels build from make and read back
+  (`make handoff check-handoff`), and `doc/integration.rst` gives the
+  integration notes.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -67,16 +72,19 @@ Open, each with its figure in `signoff/pending`:
   entry sets no `against = "pin"` and the lock check refuses that key in
   the project's own shift entry, so `sdc` reads their delay against the
   mean arrival at the top's registers (pending, with the reason).
-- Core clock insertion of the top: 686.8 ps against 650 ps in the last own
-  flat measurement on sign-off outputs (older layout); the flow gives
-  599.7 ps on the current layout, and no sign-off run has confirmed it.
-- Flat timing (own script) on the current layouts has not been run.
+- The top's own measurements on the current layout were made on the
+  flow's extraction (`MEASURE_FROM=final`), not yet on sign-off outputs:
+  core_clk insertion 567.0 ps at SS with 50.5 ps of skew against 650 ps
+  and 120 ps, flat timing met in both modes (setup +22.4 ps at SS, hold
+  +14.0 ps at FF) with every port timed against its reference in
+  `doc/interface.rst`, SLVT 16.9%. The summed IR drop waits for the top's
+  sign-off outputs.
 - The bench's twelve runs take 57 s at the top and 48 s to 90 s at the
   lane, over the 40 s aimed at.
 
 The figures name their runs in `runs/`. The lane's figures are those of
 `eom_lane-signoff-10` (layout `eom_lane-eco-5`, commit e2e643f), and the
-top's flow figures those of `elara_eom-eco-6` (commit 782144b).
+top's flow figures and own measurements those of `elara_eom-eco-6` (commit 782144b).
 
 ## RTL freeze
 
@@ -99,10 +107,10 @@ flows, constraints and the bench may still change.
 | Lane size | about 36,000 instances | 37,987 cells at `N_BINS` = 32 | lane sign-off figures |
 | Partition utilization | 62% after routing | 60.98% (`eom_lane-signoff-10`) | `make measure-eom_lane` |
 | Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 278.7 ps, rx 215.7 ps, skew 17.4 ps and 9.8 ps (own measurement, `eom_lane-signoff-10`) | `make measure-eom_lane` |
-| Top core clock | insertion 650 ps, skew 120 ps | flow 599.7 ps, 45.0 ps on the current layout (`elara_eom-eco-6`); own flat measurement 686.8 ps, 56.8 ps on the older layout (`elara_eom-signoff-whole-2`) | `runs/elara_eom-clock-insertion.rst` |
+| Top core clock | insertion 650 ps, skew 120 ps | 567.0 ps, 50.5 ps (own flat measurement at SS on `elara_eom-eco-6` with the flow's extraction) | `make measure-elara_eom MEASURE_FROM=final` |
 | Gray pointer bit-to-bit skew | 200 ps | 18.3 ps write, 4.0 ps read (`eom_lane-signoff-10`) | `make measure-eom_lane` |
 | Top channels | at most 10 um | 8.046 um between lanes, 8.100 um under the PLL | `make measure-elara_eom` |
-| SLVT share | at most 35% of cells | 11.0% (lane, `eom_lane-signoff-10`), 24.3% (top, older layout) | `make measure-eom_lane`, `make measure-elara_eom` |
+| SLVT share | at most 35% of cells | 11.0% (lane, `eom_lane-signoff-10`), 16.9% (top, `elara_eom-eco-6`) | `make measure-eom_lane`, `make measure-elara_eom` |
 | Spilled carry written | within 8 core cycles | 3 edges in the lane plus 4 in the top (5 for lanes 5 to 7), asserted in every bench run | `doc/lane.rst`, `doc/top.rst` |
 | Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.33% over the dwell (`eom_lane-signoff-10`); top 1.69% and summed 0.414% VDD, 0.428% VSS on the older layouts, with the lane's power of the whole run | `make measure-elara_eom` |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 95%, lane 90% and 90% | `doc/verification.rst` |
