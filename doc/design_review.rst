@@ -105,9 +105,10 @@ model or flow run that covers it; :doc:`verification` describes the runs.
        pin, so the lane pads hold beside its south pins.
      - The top's whole sign-off run ``elara_eom-signoff-whole-2``: hold
        met at FF in both modes (+21.3 ps, ``mon*`` included). Flat timing
-       of the same outputs (``make flat-timing``) counts the budget from
-       the lanes' rx registers and misses setup on ``mon*`` by 171.4 ps at
-       SS; both in ``runs/elara_eom-signoff-whole.rst``.
+       now counts every port from the reference of ``doc/interface.rst``
+       (the ``rx_clk<i>`` port for ``mon*``): on the final layouts of
+       ``elara_eom-eco-6`` with the flow's extraction, ``mon*`` meets setup
+       by 141.8 ps at SS and hold by 72.6 ps at FF.
    * - R11
      - At 48 bins the lane estimates at about 48,600 instances, and neither
        36,000 instances nor 62% utilization fits.
