@@ -1,6 +1,48 @@
 elara_eom whole sign-off runs
 =============================
 
+``elara_eom-signoff-whole-4``
+-----------------------------
+
+::
+
+    signoff run signoff/elara_eom.toml -j 12 --record --out build/signoff/elara_eom
+
+on ``elara_eom-eco-6`` (commit 782144b: gated scan outputs, SLVT trunk and
+tree, the lane of ``eom_lane-eco-5``), started at 01:41 UTC with the
+configuration of that commit, which lists the acceptance and Gray-skew
+faults. These checks had passed when this record was written, 115 minutes
+in, with DRC still running::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 89 s
+   PASS  structure    7 of 7 items passed, 93 s
+   PASS  design       14 of 14 items passed, 104 s
+   PASS  equiv        6 of 6 items passed, 115 s
+   PASS  bench        25 of 25 items passed, 234 s
+   PASS  coverage     9 of 9 items passed, 320 s
+   PASS  rtl          6 of 6 items passed, 321 s
+   PASS  gatesim      24 of 24 items passed, 798 s
+   PASS  mutants      2 of 2 items passed, 1490 s
+   PASS  grid         7 of 7 items passed, 2352 s
+   PASS  crossings    7 of 7 items passed, 4309 s
+   PASS  power        13 of 13 items passed, 4661 s
+   PASS  placement    4 of 4 items passed, 4667 s
+   PASS  parasitics   3 of 3 items passed, 5124 s
+   PASS  electrical   13 of 13 items passed, 5124 s
+   PASS  slack        36 of 36 items passed, 5131 s
+   PASS  macros       15 of 15 items passed, 5143 s
+   PASS  corners      11 of 11 items passed, 5145 s
+   PASS  lvs          7 of 7 items passed, 5477 s
+
+``slack`` passes in both modes at SS, TT and FF on the sign-off's own
+extraction, and ``electrical`` passes with every port buffered. ``ir``,
+``drc``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``routing``,
+``levels``, ``goals``, ``faults`` and ``record`` had not reported. The
+``sdc`` item of the phase outputs in shift mode is expected to stay open
+(``signoff/pending``).
+
+
 ``elara_eom-signoff-whole-3``
 -----------------------------
 

@@ -74,3 +74,4 @@ elara_eom-route-10,elara_eom,routed (extracted; elara_eom-clock-8),-121.2,-8169.
 elara_eom-early-4,elara_eom,early sign-off (placed top of elara_eom-clock-8; gated scan outputs),,,,,,,elara_eom-clock-insertion.rst
 elara_eom-route-11,elara_eom,routed (extracted; no repair_design at global route),-12.2,-64.2,36.5,,0,122780.3,elara_eom-clock-insertion.rst
 elara_eom-eco-6,elara_eom,final after ECO (extracted; elara_eom-route-11),42.8,0.0,24.9,,0,162380.6,elara_eom-clock-insertion.rst
+elara_eom-signoff-whole-4,elara_eom,whole sign-off with record (elara_eom-eco-6; 20 checks passed when recorded),,,,,,,elara_eom-signoff-whole.rst

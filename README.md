@@ -64,9 +64,12 @@ Closed:
 Open, each with its figure in `signoff/pending`:
 
 - The top is not signed off. Its whole run on `elara_eom-eco-6`
-  (`elara_eom-signoff-whole-4`) had not ended when this was written; the
-  last whole run that ended is `elara_eom-signoff-whole-3` on an older
-  layout (`runs/elara_eom-signoff-whole.rst`).
+  (`elara_eom-signoff-whole-4`) had passed 20 checks when this was written,
+  slack in both modes at SS, TT and FF, electrical, power, crossings, LVS,
+  equivalence, bench, coverage, gate-level simulation and mutants among
+  them, with DRC, IR drop, clocks, sdc and the rest still running
+  (`runs/elara_eom-signoff-whole.rst`); the last whole run that ended is
+  `elara_eom-signoff-whole-3` on an older layout.
 - The phase outputs in shift mode count from the `scan_clk` port, as in
   func mode they count from their rx_clk port, but the locked `phase*`
   entry sets no `against = "pin"` and the lock check refuses that key in
