@@ -75,3 +75,7 @@ elara_eom-early-4,elara_eom,early sign-off (placed top of elara_eom-clock-8; gat
 elara_eom-route-11,elara_eom,routed (extracted; no repair_design at global route),-12.2,-64.2,36.5,,0,122780.3,elara_eom-clock-insertion.rst
 elara_eom-eco-6,elara_eom,final after ECO (extracted; elara_eom-route-11),42.8,0.0,24.9,,0,162380.6,elara_eom-clock-insertion.rst
 elara_eom-signoff-whole-4,elara_eom,whole sign-off with record (elara_eom-eco-6; 20 checks passed when recorded),,,,,,,elara_eom-signoff-whole.rst
+elara_eom-clock-9,elara_eom,clock trees (delay cells at the early lanes' scan_clk pins; phase outputs from the mean in shift),-34.4,-232.4,10.2,,,121894.3,elara_eom-scan-clock.rst
+elara_eom-route-12,elara_eom,routed (extracted; elara_eom-clock-9),-31.7,-549.8,7.5,,0,122933.6,elara_eom-scan-clock.rst
+elara_eom-eco-7,elara_eom,final after ECO (extracted; elara_eom-route-12),-45.1,-2587.1,21.0,,0,162380.6,elara_eom-scan-clock.rst
+elara_eom-eco-8,elara_eom,final after ECO with area priced low (extracted; elara_eom-route-12),-44.7,-2557.9,20.9,,0,162380.6,elara_eom-scan-clock.rst
