@@ -105,7 +105,8 @@ measure-elara_eom: $(call measure_top_done,$(MEASURE_FROM)) \
 # Slack of the flat top in both modes at both corners, and the reference of
 # each port budget, against the interface timing table
 flat-timing: $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(MEASURE)/flat_$(mode)_$(corner).tsv))
-	$(PYTHON) scripts/measure_flat.py $(addprefix --table ,$^) --stage $(MEASURE_FROM)
+	$(PYTHON) scripts/measure_flat.py $(addprefix --table ,$^) --stage $(MEASURE_FROM) \
+		--modes $(MEASURE_MODES) --corners $(MEASURE_CORNERS)
 
 # Bad inputs, planted in the placed stage, which the flow builds first
 MEASURE_BAD := $(BUILD)/measure/bad

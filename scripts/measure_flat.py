@@ -107,6 +107,9 @@ def main():
     parser.add_argument("--stage", default="", help="the stage that the tables come from, for the table")
     parser.add_argument("--pending", default="signoff/pending",
                         help="pending list: a listed target that misses stays open, and one that passes fails")
+    parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES), help="modes that the tables must cover")
+    parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS),
+                        help="corners that the tables must cover")
     arguments = parser.parse_args()
 
     results = Results("measure_flat", arguments.pending)
@@ -124,9 +127,14 @@ def main():
             continue
         sessions[session] = (figures, paths, worst, delays, settings["tree"] == "1")
 
-    missing = [f"{mode} at {corner}" for mode in MODES for corner in CORNERS if (mode, corner) not in sessions]
+    asked = [(mode, corner) for mode in arguments.modes for corner in arguments.corners]
+    missing = [f"{mode} at {corner}" for mode, corner in asked if (mode, corner) not in sessions]
     if missing:
         results.unreadable("elara_eom.measure.flat", arguments.stage, f"no session of {', '.join(missing)}")
+    left_out = [f"{mode} at {corner}" for mode in MODES for corner in CORNERS if (mode, corner) not in asked]
+    if left_out:
+        results.progress(f"not timed, since the run asked only for {' and '.join(arguments.modes)} at "
+                         f"{' and '.join(arguments.corners)}: {', '.join(left_out)}")
 
     # References of the port budgets, against the interface timing table
     checked, misplaced = 0, []
