@@ -155,11 +155,19 @@ build = "patch -p1 < tests/faults/accept_lost_word.patch"
 command = "make check-accept"
 says = "32 hits lost"
 
+# The sign-off's copy of the project holds no sign-off outputs, so the
+# measurement faults read the flow's final stage, whose parasitics make
+# extracts in the copy. -o keeps every layout stage and stamp as it stands.
 [[fault]]
 name = "gray_bit_long"
 build = "python3 tests/faults/gray_bit_long.py"
-command = "make measure-eom_lane"
+command = "make -o build/eom_lane/final.odb -o FORCE MEASURE_FROM=final measure-eom_lane"
 says = "FAIL eom_lane.measure.write_gray_skew"
-needs = ["build/signoff/eom_lane/report.json", "build/signoff/eom_lane/layout/final.def",
-    "build/signoff/eom_lane/layout/final.v", "build/signoff/eom_lane/parasitics/SS.spef",
-    "build/signoff/eom_lane/parasitics/FF.spef"]
+needs = ["build/eom_lane/final.odb", "build/eom_lane/final.def", "build/eom_lane/final.v"]
+
+[[fault]]
+name = "lane_clock_late"
+build = "python3 tests/faults/lane_clock_late.py"
+command = "make -o build/eom_lane/final.odb -o build/top_flow/final.odb -o FORCE MEASURE_FROM=final MEASURE_MODES=func MEASURE_CORNERS=FF flat-timing"
+says = "FAIL elara_eom.measure.boundary_hold"
+needs = ["build/eom_lane/final.odb", "build/eom_lane/final.v", "build/top_flow/final.odb", "build/top_flow/final.v"]
