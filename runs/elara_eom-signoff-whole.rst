@@ -1,6 +1,122 @@
 elara_eom whole sign-off runs
 =============================
 
+``elara_eom-signoff-whole-5``
+-----------------------------
+
+::
+
+    signoff run signoff/elara_eom.toml -j 14 --record --out build/signoff/elara_eom
+
+on commit 6e0d569, on the top's final layout rebuilt from the committed
+files of that commit (``make gds-elara_eom``): the flow gave exactly the
+figures of ``elara_eom-eco-6`` again (clock stage area 122,059.8 um2,
+setup +3.5 ps at global route, -12.2 ps routed, +42.8 ps and +24.9 ps after
+the ECO), with the lane of ``eom_lane-signoff-10``. Nothing else ran
+beside it but the final-netlist simulations and the own measurements. 169
+minutes, of which the sdc check's audit of func and shift mode at SS took
+about 47, one after the other on one thread each.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 91 s
+   PASS  structure    7 of 7 items passed, 95 s
+   PASS  design       14 of 14 items passed, 110 s
+   PASS  equiv        6 of 6 items passed, 126 s
+   PASS  bench        25 of 25 items passed, 247 s
+   PASS  coverage     9 of 9 items passed, 383 s
+   PASS  rtl          6 of 6 items passed, 395 s
+   PASS  gatesim      24 of 24 items passed, 842 s
+   PASS  mutants      2 of 2 items passed, 1875 s
+   PASS  crossings    7 of 7 items passed, 2369 s
+   PASS  lvs          7 of 7 items passed, 2612 s
+   PASS  placement    4 of 4 items passed, 4095 s
+   PASS  power        13 of 13 items passed, 4889 s
+   PASS  grid         7 of 7 items passed, 5055 s
+   PASS  drc          3 of 3 items passed, 5189 s
+   PASS  electrical   13 of 13 items passed, 5506 s
+   PASS  parasitics   3 of 3 items passed, 5508 s
+   PASS  slack        36 of 36 items passed, 5511 s
+   PASS  corners      11 of 11 items passed, 5514 s
+   PASS  exceptions   3 of 3 items passed, 8152 s
+   PASS  clocks       10 of 10 items passed, 8152 s
+   OPEN  sdc          31 of 32 items passed, 8157 s
+           fail output_delay/shift: phase0_code[0], phase0_code[1], phase0_code[2] and 45 more: [0.5236, 1.064] ns against the mean clock arrival at SS (min at most 0, max at least 0.54) [open: ...]
+   PASS  constrained  19 of 19 items passed, 8160 s
+   PASS  ir           2 of 2 items passed, 9177 s
+   PASS  macros       15 of 15 items passed, 9295 s
+   PASS  routing      5 of 5 items passed, 9635 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 323 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN elara_eom (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, record
+
+Figures of the run (``report.json``): setup +32.7 ps at SS and hold +23.3 ps
+at FF (func and shift alike for hold; shift setup +276.2 ps at SS); power
+310.8 mW at TT over the dwell, 286.8 mW of it in the lanes, at the 20.89 mW
+of the lane's own run, and the memories, whose figure is an estimate; static
+IR drop 2.07% of VDD at the top's own 255 feed points (limit 2.5%); clock
+latency 538.8 ps and clock skew 283.7 ps as the command counts them; 41,292
+timed endpoints, 18 exceptions over 1,617 endpoints; DRC on 443 of the
+die's 2,214 windows with no judged violation.
+
+The only item that fails is the phase outputs' delay in shift mode, which
+the pending list holds with its reason and the attempts made
+(``runs/elara_eom-scan-clock.rst``). ``constrained`` passes with every
+endpoint constrained, and ``faults`` passes with the acceptance, Gray skew
+and flat timing faults, each read from the flow's final stage in the
+command's copy of the project.
+
+Own checks on the outputs of this run and of ``eom_lane-signoff-10``
+(``make measure-eom_lane measure-elara_eom flat-timing``, the top's with
+``-o build/signoff/elara_eom/report.json`` while the run was still going,
+and ``measure-elara_eom`` again once it had ended, for the summed IR drop),
+and the scan shift and four-state reset simulations of both final netlists
+(``make SIM_STAGE=final check-scan check-reset``), all pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Result
+     - Limit
+   * - core_clk insertion, flat at SS
+     - 587.8 ps (u_lane[4]'s reset tree register)
+     - 650 ps
+   * - core_clk skew across the block, SS
+     - 62.5 ps
+     - 120 ps
+   * - rx_clk insertion, worst lane, SS
+     - 253.9 ps (lane 0)
+     - 380 ps
+   * - Flat setup, func at SS
+     - +15.0 ps (core_rst_n to lane 7's reset synchronizer)
+     - 0
+   * - Flat hold, func and shift at FF
+     - +13.1 ps
+     - 0
+   * - Flat setup, shift at SS
+     - +242.3 ps
+     - 0
+   * - Port delays against the interface table
+     - 0 of 5,468 off
+     - 0
+   * - Static IR drop summed over the levels
+     - VDD 2.392% (lane 0.325% and top 2.066%), VSS 2.172%
+     - 3%
+   * - SLVT share of the top's cells
+     - 16.9% (11,856 of 70,007)
+     - 35%
+   * - Scan shift, 45 chains through the lanes
+     - pass
+     -
+   * - Reset, control outputs known after reset
+     - pass, 11 outputs in 2,817 samples
+     -
+
 ``elara_eom-signoff-whole-4``
 -----------------------------
 
