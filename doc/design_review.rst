@@ -131,7 +131,9 @@ model or flow run that covers it; :doc:`verification` describes the runs.
        its 320 ps. With the lane's port buffers and SLVT trees
        (278.7 ps, ``eom_lane-signoff-10``) and an SLVT trunk, the flow
        gives 599.7 ps on the top's current layout
-       (``runs/elara_eom-clock-insertion.rst``).
+       (``runs/elara_eom-clock-insertion.rst``), and the own flat
+       measurement on the sign-off outputs of ``elara_eom-signoff-whole-5``
+       587.8 ps with 62.5 ps of skew.
    * - R13
      - The top must carry every lane's current to the lane pins on M6 and
        M7, and a top fed at every strap shows no drop.
@@ -141,8 +143,10 @@ model or flow run that covers it; :doc:`verification` describes the runs.
      - Sign-off ``ir`` on both levels with the top fed at a 40 um bump
        array (``runs/eom_lane-signoff-whole.rst``,
        ``runs/elara_eom-signoff-whole.rst``): the top 1.69% of VDD at its
-       own feed points in ``elara_eom-signoff-whole-2``, and summed over the
-       levels 0.414% (VDD) and 0.428% (VSS) against 3%
+       own feed points in ``elara_eom-signoff-whole-2`` with the lane's
+       power of its whole run. With the lane's power over the dwell (20.89
+       mW), 2.07% in ``elara_eom-signoff-whole-5``, and summed over the
+       levels 2.392% (VDD) and 2.172% (VSS) against 3%
        (``make measure-elara_eom``).
    * - R14
      - APB budgets of 2.5 ns in and 2.75 ns out with 150 ps of uncertainty

@@ -275,9 +275,9 @@ in which all lanes count four hits a word and APB runs at 5 ns.
      - 5 mW
      - estimate of the specification, used for the grid
    * - Whole block, ``elara_eom``
-     - 163.9 mW, of which 140.0 mW in the lanes and memories
-     - whole sign-off run ``elara_eom-signoff-whole-2`` of the top, see
-       ``runs/elara_eom-signoff-whole.rst``
+     - 310.8 mW, of which 286.8 mW in the lanes and memories
+     - whole sign-off run ``elara_eom-signoff-whole-5`` of the top, with
+       each lane at 20.89 mW, see ``runs/elara_eom-signoff-whole.rst``
 
 The memories have a typical Liberty view only, so any figure that
 includes them is an estimate.
@@ -298,11 +298,11 @@ the chip's layers above M7 is not included.
      - 0.33% of VDD (``eom_lane-signoff-10``)
    * - Top
      - 2.5%
-     - 1.69% of VDD at the top's feed points
-       (``elara_eom-signoff-whole-2``)
+     - 2.07% of VDD at the top's feed points
+       (``elara_eom-signoff-whole-5``)
    * - Both, summed at the lanes
      - 3%
-     - 0.414% of VDD and 0.428% of VSS (``make measure-elara_eom`` on the
+     - 2.392% of VDD and 2.172% of VSS (``make measure-elara_eom`` on the
        sign-off outputs)
 
 The result of the top holds only for the feed points that its sign-off
@@ -422,7 +422,10 @@ fail.
 What is not signed off
 ----------------------
 
-The lane is signed off. The top is not, and its views come from its best
-routed layout. Each open item stands in ``signoff/pending`` with its
-figure and cause, and the status section of the README summarizes them.
+The lane is signed off. The top is not: its whole sign-off run
+(``elara_eom-signoff-whole-5``) passes every check but one item, the delay
+of the phase outputs in shift mode, which the sign-off reads against the
+mean scan_clk arrival at the top's registers. The views come from that
+layout. The open item stands in ``signoff/pending`` with its figure and
+cause, and the status section of the README summarizes it.
 Read both before you take a figure on this page as final.

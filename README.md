@@ -47,12 +47,22 @@ Closed:
   equals the reference model, with no hit lost or duplicated (`make
   check-accept`, about 25 s, in CI; a planted lost word fails it).
 - The top's layout on the rebuilt trees (`elara_eom-eco-6`, commit
-  782144b): setup +42.8 ps, hold +24.9 ps, no routing or electrical
-  violation, core insertion 599.7 ps with 45.0 ps of skew on the flow's
-  extraction (`runs/elara_eom-clock-insertion.rst`).
+  782144b, built again identically from commit 6e0d569): its whole
+  sign-off run with `--record` (`elara_eom-signoff-whole-5`,
+  `runs/elara_eom-signoff-whole.rst`) passes 29 checks and fails none but
+  the one pending item below: setup +32.7 ps at SS and hold +23.3 ps at FF
+  in both modes, DRC, LVS, routing, electrical, clocks, constrained,
+  crossings, IR drop 2.07% against its 2.5% share, equivalence, bench,
+  coverage, mutants and the own checks' three planted faults.
+- The top's own measurements on those sign-off outputs: core_clk insertion
+  587.8 ps at SS against 650 ps, with 62.5 ps of skew across the block
+  against 120 ps; flat timing met in both modes (setup +15.0 ps at SS,
+  hold +13.1 ps at FF) with all 5,468 port delays on the references of
+  `doc/interface.rst`; static IR drop summed over the levels 2.392% of VDD
+  and 2.172% of VSS against 3%; SLVT 16.9%.
 - Scan chains are whole at both levels (lane 1,864 x 3, 1,863 and 1,101;
   top 2,180 x 4 and 94; 40 lane chains joined), and the shift and
-  four-state reset simulations of the lane's final netlist pass.
+  four-state reset simulations of both final netlists pass.
 - The own checks fail on a pending row whose item they find met, as the
   sign-off command does, and each has a bad input that must fail.
 - eqcheck proves both final netlists equal to the RTL (lane 22 s, top
@@ -63,31 +73,26 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- The top is not signed off. Its whole run on `elara_eom-eco-6`
-  (`elara_eom-signoff-whole-4`) had passed 20 checks when this was written,
-  slack in both modes at SS, TT and FF, electrical, power, crossings, LVS,
-  equivalence, bench, coverage, gate-level simulation and mutants among
-  them, with DRC, IR drop, clocks, sdc and the rest still running
-  (`runs/elara_eom-signoff-whole.rst`); the last whole run that ended is
-  `elara_eom-signoff-whole-3` on an older layout.
-- The phase outputs in shift mode count from the `scan_clk` port, as in
-  func mode they count from their rx_clk port, but the locked `phase*`
-  entry sets no `against = "pin"` and the lock check refuses that key in
-  the project's own shift entry, so `sdc` reads their delay against the
-  mean arrival at the top's registers (pending, with the reason).
-- The top's own measurements on the current layout were made on the
-  flow's extraction (`MEASURE_FROM=final`), not yet on sign-off outputs:
-  core_clk insertion 567.0 ps at SS with 50.5 ps of skew against 650 ps
-  and 120 ps, flat timing met in both modes (setup +22.4 ps at SS, hold
-  +14.0 ps at FF) with every port timed against its reference in
-  `doc/interface.rst`, SLVT 16.9%. The summed IR drop waits for the top's
-  sign-off outputs.
-- The bench's twelve runs take 57 s at the top and 48 s to 90 s at the
-  lane, over the 40 s aimed at.
+- The top is not signed off: its whole run ends `SIGNOFF OPEN elara_eom`
+  on one item. The phase outputs in shift mode count from the `scan_clk`
+  port, as in func mode they count from their rx_clk port, but the locked
+  `phase*` entry sets no `against = "pin"` and the lock check refuses that
+  key in the project's own shift entry, so `sdc` reads their delay against
+  the mean arrival at the top's registers ([0.524, 1.064] ns at SS, where
+  the entry asks a min of at most 0). Delay cells that bring the early
+  lanes' scan clock to that mean closed shift mode, but the rebuilt layout
+  then missed func setup by 45 ps after the ECO
+  (`runs/elara_eom-scan-clock.rst`), so the layout stays without them and
+  the item stays pending with its figures.
+- Release 1.0 has not been made: it needs the top signed off first.
+- The bench's twelve runs took 122 s in all in the top's sign-off run
+  (`elara_eom-signoff-whole-5`), over the 40 s that the command names as
+  the point where gate-level simulation and mutants become slow.
 
 The figures name their runs in `runs/`. The lane's figures are those of
 `eom_lane-signoff-10` (layout `eom_lane-eco-5`, commit e2e643f), and the
-top's flow figures and own measurements those of `elara_eom-eco-6` (commit 782144b).
+top's those of `elara_eom-signoff-whole-5` on the layout `elara_eom-eco-6`
+(run on commit 6e0d569).
 
 ## RTL freeze
 
@@ -103,19 +108,19 @@ flows, constraints and the bench may still change.
 | --- | --- | --- | --- |
 | core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +28.9 ps (`eom_lane-signoff-10`) | `runs/eom_lane-signoff-whole.rst` |
 | Hold at FF, lane | met at sign-off | +12.9 ps, both modes (`eom_lane-signoff-10`) | `runs/eom_lane-signoff-whole.rst` |
-| core_clk setup and hold, top | met at sign-off | flow +42.8 ps and +24.9 ps on the current layout (`elara_eom-eco-6`); sign-off +20.1 ps and +21.3 ps on the older layout (`elara_eom-signoff-whole-3`) | `runs/elara_eom-clock-insertion.rst`, `runs/elara_eom-signoff-whole.rst` |
-| Crossing and reset bounds | 600 ps | met (sign-off crossings and slack); raw reset to lane 7 +188.7 ps (flow, extracted, earlier layout) | `runs/elara_eom_ports_trunk.rst` |
+| core_clk setup and hold, top | met at sign-off | +32.7 ps at SS and +23.3 ps at FF, both modes (`elara_eom-signoff-whole-5`); flat +15.0 ps and +13.1 ps | `runs/elara_eom-signoff-whole.rst` |
+| Crossing and reset bounds | 600 ps | met (sign-off crossings and slack, `elara_eom-signoff-whole-5`); raw core reset to lane 7's first synchronizer stage +15.0 ps in flat timing | `runs/elara_eom-signoff-whole.rst` |
 | Throughput | 4 hits a lane word | 4.0 (bench workload run) | `signoff run --only bench` |
 | Hits lost or duplicated with 8 words of skew and the ppm spread | none | none in 8 lanes over 12,288 slots, every bin and result row equal to the reference model (`make check-accept`, seed 1) | `doc/verification.rst` |
 | Lane size | about 36,000 instances | 37,987 cells at `N_BINS` = 32 | lane sign-off figures |
 | Partition utilization | 62% after routing | 60.98% (`eom_lane-signoff-10`) | `make measure-eom_lane` |
 | Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 278.7 ps, rx 215.7 ps, skew 17.4 ps and 9.8 ps (own measurement, `eom_lane-signoff-10`) | `make measure-eom_lane` |
-| Top core clock | insertion 650 ps, skew 120 ps | 567.0 ps, 50.5 ps (own flat measurement at SS on `elara_eom-eco-6` with the flow's extraction) | `make measure-elara_eom MEASURE_FROM=final` |
+| Top core clock | insertion 650 ps, skew 120 ps | 587.8 ps, 62.5 ps (own flat measurement at SS on the outputs of `elara_eom-signoff-whole-5`) | `make measure-elara_eom` |
 | Gray pointer bit-to-bit skew | 200 ps | 18.3 ps write, 4.0 ps read (`eom_lane-signoff-10`) | `make measure-eom_lane` |
 | Top channels | at most 10 um | 8.046 um between lanes, 8.100 um under the PLL | `make measure-elara_eom` |
-| SLVT share | at most 35% of cells | 11.0% (lane, `eom_lane-signoff-10`), 16.9% (top, `elara_eom-eco-6`) | `make measure-eom_lane`, `make measure-elara_eom` |
+| SLVT share | at most 35% of cells | 11.0% (lane, `eom_lane-signoff-10`), 16.9% (top, `elara_eom-signoff-whole-5`) | `make measure-eom_lane`, `make measure-elara_eom` |
 | Spilled carry written | within 8 core cycles | 3 edges in the lane plus 4 in the top (5 for lanes 5 to 7), asserted in every bench run | `doc/lane.rst`, `doc/top.rst` |
-| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.33% over the dwell (`eom_lane-signoff-10`); top 1.69% and summed 0.414% VDD, 0.428% VSS on the older layouts, with the lane's power of the whole run | `make measure-elara_eom` |
+| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.33% over the dwell (`eom_lane-signoff-10`); top 2.07% (`elara_eom-signoff-whole-5`); summed 2.392% VDD, 2.172% VSS | `make measure-elara_eom` |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 95%, lane 90% and 90% | `doc/verification.rst` |
 | Coverage | 90% of lines and branches | 99.1% and 98.2% | `doc/verification.rst` |
 
