@@ -307,23 +307,28 @@ to the project's root.
      - the lane's placed reports, logs and DEF, under a second
    * - ``gray_bit_long``
      - the net into one write pointer synchronizer bit made 200 times as long
-       in the lane's sign-off parasitics at SS
-     - ``make measure-eom_lane``
-     - the lane's sign-off outputs, so it stands in the top's
-       configuration, two lane sessions
+       in the lane's final parasitics at SS
+     - ``make measure-eom_lane`` on the final stage (``MEASURE_FROM=final``)
+     - the lane's final database, DEF and netlist, its extraction and two
+       lane sessions, about 30 s
    * - ``lane_clock_late``
-     - the clock net of one lane receive register made 60 times as long in
-       the lane's final parasitics at both corners
-     - flat timing on the final stage (``MEASURE_FROM=final``)
-     - both levels' final databases and netlists, extraction of both levels
-       and four flat sessions, in the top's configuration
+     - the clock net of one receive register behind the lane's ``mon``
+       pins made 15 times as long in the lane's final parasitics at FF
+     - ``make flat-timing`` on the final stage, func mode at FF alone
+     - both levels' final databases and netlists, their extraction and one
+       flat session, about 2 minutes
 
-The lane's four faults stand in the lane's configuration. The measurement
-faults stand in the top's, whose run starts after the lane's sign-off
-outputs exist. The flat timing fault reads the final stage, since the top's
-own sign-off outputs are written by the run that plants it. Its test keeps
-make from rebuilding the final databases (``-o``), so that it never reruns
-the flow in the copy.
+The lane's four faults stand in the lane's configuration, and the
+acceptance and measurement faults in the top's. The command's copy of the
+project holds no sign-off outputs, so the measurement faults read the
+flow's final stage. Their tests keep make from rebuilding the final
+databases or any stage stamp (``-o``), so that the flow never reruns in the
+copy. In ``elara_eom-signoff-whole-5`` the top's three faults passed: the
+acceptance run printed ``32 hits lost``, the Gray skew measurement
+``FAIL eom_lane.measure.write_gray_skew`` and flat timing
+``FAIL elara_eom.measure.boundary_hold`` (lane 0's ``mon0_prior[1]``
+missing hold by 58.4 ps), each with exit 2, and each passed on the clean
+copy.
 
 What the checks leave out
 -------------------------
