@@ -86,20 +86,25 @@ set_output_delay {*}[at_mean_arrival $apb_clock] -min 0 $apb_outputs
 # Lane monitor ports, south edge
 # The top has no rx_clk registers: every mon and phase port runs through its
 # buffer to its lane's pin, whose own constraints time it against the lane's
-# rx_clk pin. In shift mode the phase outputs count from the scan_clk port,
-# as in func mode they count from their rx_clk port, since the lanes take
-# scan_clk from there on a branch of their own, well ahead of the top's
-# registers. The monitor inputs keep the top's registers
-# as their reference in shift, as the lanes' flip-flops take their scan
-# inputs there.
+# rx_clk pin, so in func mode they count from the rx_clk port. In shift mode
+# they count from the mean scan_clk arrival at the top's registers, as the
+# scan ports do. The lanes take scan_clk from a chain of repeaters along the
+# lane row, which reaches lane 0 first and lane 7 about 320 ps later at the
+# slow corner, so the early lanes would launch their phase outputs ahead of
+# that mean: the last repairs put delay cells (scan_delay*) at the pins of
+# those lanes, until their phase outputs hold against the mean. Until those
+# cells stand, the layout steps time the phase outputs in shift mode from the
+# scan_clk port, since their hold repair would otherwise pad the outputs at
+# the cost of the same outputs' func setup.
+set phase_from_mean [expr {$mode ne "shift" || [llength [get_cells -quiet scan_delay*]] > 0}]
 foreach lane $lane_numbers {
     set monitor_inputs [get_ports "mon${lane}_valid mon${lane}_sample[*] mon${lane}_decision[*] mon${lane}_prior[*] mon${lane}_tag[*]"]
     set_input_delay {*}[at_mean_arrival $rx_clock($lane)] -max 480 $monitor_inputs
     set_input_delay {*}[at_mean_arrival $rx_clock($lane)] -min 0 $monitor_inputs
-    if {$mode eq "shift"} {
-        set phase_clock [list -clock scan_clk]
-    } else {
+    if {$phase_from_mean} {
         set phase_clock [at_mean_arrival $rx_clock($lane)]
+    } else {
+        set phase_clock [list -clock scan_clk]
     }
     set phase_outputs [get_ports "phase${lane}_code[*] phase${lane}_load"]
     set_output_delay {*}$phase_clock -max 540 $phase_outputs

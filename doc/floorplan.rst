@@ -230,6 +230,16 @@ far that its latest sink passes the other side's latest. The top's tree
 spreads wider than a lane's, so matching the means alone would put the
 top's latest sink, which sets the insertion, above every lane register.
 
+scan_clk reaches the lanes by a chain of LVT BUFx12f repeaters on M6 and
+M7, one above each lane's pin, which also feeds the top's two scan muxes.
+The chain reaches lane 0 first and lane 7 about 320 ps later at SS. The
+phase outputs, which the lanes launch, count in shift mode from the mean
+scan_clk arrival at the top's registers, so the ECO puts RVT BUFx2 delay
+cells (``scan_delay*``) at the pins of the lanes that the chain reaches
+first, until each lane's phase outputs hold against that mean by 35 ps at
+FF. Only the new cells are legalized there, with every other cell held in
+place, so that the cells around them stay where routing left them.
+
 Clock insertion budget
 ----------------------
 

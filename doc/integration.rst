@@ -98,7 +98,7 @@ end as clocked at that same time, as a balanced chip clock tree gives.
      - block registers on ``scan_clk``
    * - ``phase<i>_code``, ``phase<i>_load``
      - ``rx_clk<i>`` pin
-     - ``scan_clk`` pin
+     - block registers on ``scan_clk``
    * - ``scan_in[44:0]``, ``scan_out[44:0]``
      - held at 0 (inputs) or gated to 0 (outputs)
      - block registers on ``scan_clk``

@@ -486,7 +486,7 @@ analysis holds a port.
      - 0 / 0.54
      - ``rx_clk<i>`` port
      - 0 / 0.54
-     - ``scan_clk`` port
+     - mean
    * - top
      - ``scan_in[44:0]``
      - in
@@ -630,11 +630,15 @@ held at 0 in shift mode, and scan_clk is held at 0 in func mode.
 The top has no rx_clk registers, so its ``mon<i>`` and ``phase<i>`` ports
 count from the ``rx_clk<i>`` port in func mode. Each runs through a port
 buffer to the lane, which times the same pins against its ``rx_clk`` port
-and pads hold behind them for its clock insertion. In shift mode each
-lane takes scan_clk on a branch of its own, about 0.6 ns ahead of the mean
-arrival at the top's registers, so the phase outputs count from the
-``scan_clk`` port there. The monitor inputs keep the mean of the top's
-registers in shift mode, as the scan inputs do.
+and pads hold behind them for its clock insertion. In shift mode both
+count from the mean scan_clk arrival at the top's registers, as the scan
+ports do. The lanes take scan_clk from a chain of repeaters along the lane
+row, which reaches lane 0 first and lane 7 about 320 ps later at the slow
+corner. The last repairs put delay cells at the scan_clk pins of the lanes
+that the chain reaches first, until each lane's phase outputs, which it
+launches, hold against that mean by 35 ps at the fast corner; until those
+cells stand, the layout steps time the phase outputs in shift mode from the
+``scan_clk`` port.
 
 Each scan chain ends in a gate that holds its ``scan_out`` at 0 while
 ``scan_mode`` is 0, so in func mode no path reaches ``scan_out[44:0]`` of
@@ -655,7 +659,7 @@ inputs.
 
 The sign-off configurations of both levels hold the constraints to these
 budgets, with ``against = "pin"`` for the lane's ``mon_*`` and ``phase_*``
-ports and for the top's phase outputs in shift mode. Flat timing of the whole
+ports. Flat timing of the whole
 block (``make flat-timing``) reads the top's constraints with the lanes'
 registers left out of the means, and fails if a port delay counts from
 another reference than the table gives.

@@ -23,7 +23,7 @@ DELAY_REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]+)\}\]")
 def expected_reference(port, clock, mode, tree):
     """Where the interface timing table counts a port's budget from: its clock's port, or the mean arrival at the
     top's own registers. Before the tree every budget counts from the clock's port."""
-    if not tree or RESET_PORT.match(port) or RX_CLOCK.match(clock) or (mode == "shift" and port.startswith("phase")):
+    if not tree or RESET_PORT.match(port) or RX_CLOCK.match(clock):
         return "port"
     return "mean"
 

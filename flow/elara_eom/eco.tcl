@@ -81,6 +81,70 @@ foreach bterm $bare {
 puts "eco: [llength $bare] west inputs buffered: [lmap bterm $bare {$bterm getName}]"
 
 detailed_placement
+
+# Delay the early lanes' scan clock to the top's registers
+# The chain of scan_clk repeaters reaches lane 0 first and lane 7 about
+# 320 ps later at the slow corner, so the early lanes launch their phase
+# outputs ahead of the mean arrival at the top's registers, from which the
+# constraints count them in shift mode once these delay cells stand. Until
+# then the constraints count them from the scan_clk port, so the outputs'
+# delays are set here as the constraints then give them. Delay cells go in
+# at each lane's pin until its phase outputs hold by 35 ps at the fast
+# corner: the repair's margin and 10 ps. Only the new cells are legalized,
+# so that the functional layout stays as it was.
+proc worst_hold {scene objects} {
+    with_output_to_variable text {report_checks -path_delay min -scenes $scene -to $objects -group_path_count 1 -digits 3}
+    set slacks [lmap {line slack} [regexp -all -inline {([-0-9.]+)\s+slack \((?:VIOLATED|MET)\)} $text] {set slack}]
+    if {![llength $slacks]} {
+        error "eco: no hold path to [llength $objects] pins or ports at $scene"
+    }
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
+set lanes [indexed_instances eom_lane {u_lane\\?\[([0-9]+)\\?\]}]
+set lane_top [microns [[[lindex $lanes 0 1] getBBox] yMax]]
+set scan_delays {}
+set_mode shift
+foreach entry $lanes {
+    lassign $entry index lane
+    set outputs [get_ports "phase${index}_code[*] phase${index}_load"]
+    set_output_delay {*}[at_mean_arrival scan_clk] -max 540 $outputs
+    set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $outputs
+    set iterm [$lane findITerm scan_clk]
+    set x [lindex [pin_centre $iterm] 0]
+    set before [worst_hold shift_fast $outputs]
+    set count 0
+    while {[worst_hold shift_fast $outputs] < 35.0} {
+        if {$count == 30} {
+            error "eco: lane $index's phase outputs miss hold by [worst_hold shift_fast $outputs] ps after 30 delay cells"
+        }
+        set net [[$iterm getNet] getName]
+        unset_dont_touch [list $net]
+        set cell [place_buffer BUFx2_ASAP7_75t_R scan_delay [list $iterm] $x [expr {$lane_top + 6.0}]]
+        set_dont_touch [list $net [$cell getName] [[output_net $cell] getName]]
+        lappend scan_delays $cell
+        incr count
+    }
+    puts "eco: lane $index scan clock, $count delay cells, phase output hold [format %.1f $before] to [format %.1f [worst_hold shift_fast $outputs]] ps at the fast corner"
+}
+set_mode func
+set new_cells [dict create]
+foreach cell $scan_delays {
+    dict set new_cells [$cell getName] 1
+}
+set held {}
+foreach inst [$top getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $scan_delays] scan clock delay cells legalized beside [llength $held] fixed cells"
+
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/final_balance_drc.rpt -verbose 1
 extract_parasitics -for_timing -ext_model_file $rules
