@@ -104,10 +104,100 @@ of the core free, on its own price of area) and closed the ends within
 reach. It ended at -44.7 ps: the setup repair on routed wires changes only
 single cells, whatever the price. The setting was not kept.
 
+Delay cells in the ECO (``elara_eom-eco-9``)
+---------------------------------------------
+
+The same delay cells, put in at the end of the ECO's balance step on the
+routed database instead of at the clock stage, leave everything ahead of
+the ECO as it was. The constraints time the phase outputs in shift mode
+from the ``scan_clk`` port until cells named ``scan_delay*`` stand, and
+from the mean of the top's registers once they do, so the synthesis,
+floorplan, placement, clock and routing stages read the same constraints
+as before: a rebuild from synthesis gave the same netlist and the same
+floorplan, placed, clocked and routed databases, byte for byte, as
+``elara_eom-eco-6``. The ECO then sets the phase outputs' shift delays
+against the mean, puts RVT BUFx2 cells at each lane's ``scan_clk`` pin
+until its phase outputs hold by 35 ps at FF (the repair's 25 ps margin and
+10 ps), and legalizes only the new cells, with every other cell held in
+place. A first session on the final layout of ``elara_eom-eco-6`` had
+counted the same 50 cells; there, the lanes' own scan inputs then missed
+hold at SS by up to 127.6 ps (``scan_in[4]`` of lane 0, which the tester
+drives from the port, held at 0 in func mode), and the lanes' ``ctl_*``,
+``sts_*`` and ``spill_*`` pins have no path in shift mode, so only the scan
+inputs' nets needed padding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Lane
+     - Delay cells
+     - Phase output hold at FF against the mean, before
+     - After the cells (flow, estimated new wires)
+   * - 0
+     - 15
+     - -125.4 ps
+     - +39.0 ps
+   * - 1
+     - 13
+     - -104.0 ps
+     - +39.7 ps
+   * - 2
+     - 10
+     - -72.5 ps
+     - +38.8 ps
+   * - 3
+     - 7
+     - -36.8 ps
+     - +42.1 ps
+   * - 4
+     - 4
+     - -7.2 ps
+     - +39.3 ps
+   * - 5
+     - 1
+     - +21.1 ps
+     - +35.5 ps
+   * - 6, 7
+     - 0
+     - +47.7 ps, +67.5 ps
+     - unchanged
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (flow, extracted, after the ECO)
+     - ``elara_eom-eco-6``
+     - ``elara_eom-eco-9``
+   * - Setup, func, SS
+     - +42.8 ps
+     - +35.0 ps
+   * - Hold, func, FF
+     - +24.9 ps
+     - +25.0 ps
+   * - Hold, shift, FF and SS
+     - phase outputs from the port
+     - +25.0 ps and +44.6 ps, phase outputs from the mean
+   * - core_clk insertion and skew (flow)
+     - 599.7 ps, 45.0 ps
+     - 599.8 ps, 44.7 ps
+   * - Routing violations after fill
+     - 0
+     - 0
+
+The ECO's repair on extracted wires ran as before; its setup came out
+7.8 ps lower than in ``elara_eom-eco-6``, since its rounds see the padded
+scan inputs and the new cells' wires. The same ECO ran first on a copy of
+the routed database (6 threads) and then in the rebuild (8 threads), and
+gave the same figures.
+
 Outcome
 -------
 
-The layouts of these runs are not used. The design stays on the clock
+``elara_eom-eco-9`` is the top's layout from here on (commit 41add7f),
+and its whole sign-off run is recorded in ``runs/elara_eom-signoff-whole.rst``.
+The layouts of ``elara_eom-clock-9`` to ``elara_eom-eco-8`` are not used. The design stays on the clock
 structure of ``elara_eom-eco-6``, and the phase outputs' shift delay stays
 in the pending list. The delay cells do give the shift mode what the
 specification's budget asks, so a later layout with more functional margin
