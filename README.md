@@ -134,7 +134,7 @@ OpenROAD draw the pictures, and Verilator runs the bench under `signoff`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, in two tracks side by side: the function checks (bench, coverage and the top's mutants), the RTL reset simulation and the acceptance run; and the lane to GDS and views, the top through routing and the ECO on them at full size, the early sign-off, the layout, flow and measurement checks on the placed and final layouts, equivalence of the final netlists, and the bad inputs that must fail. It ends with a line `N passed, N failed`. CI passed on commit 650c837 in 3,138 s (52 minutes), over the 30 minutes aimed at: the layout track builds both levels to GDS one after the other at full size (the lane's flow about 10 minutes, the top's about 35), which the function track does not shorten. |
+| `make ci` | The test command, in two tracks side by side: the function checks (bench, coverage and the top's mutants), the RTL reset simulation and the acceptance run; and the lane to GDS and views, the top through routing and the ECO on them at full size, the early sign-off, the layout, flow and measurement checks on the placed and final layouts, equivalence of the final netlists, and the bad inputs that must fail. It ends with a line `N passed, N failed`. CI passed on commit 1dd07f4 in 2,381 s (40 minutes), over the 30 minutes aimed at: the layout track builds both levels to GDS one after the other at full size (the lane's flow about 10 minutes, the top's about 35), which the function track does not shorten. |
 | `make signoff` | Both levels to GDS, the sign-off command whole on the lane and then the top, the scan shift and reset simulations of the final netlists, the own measurements and flat timing. |
 | `make measure-eom_lane`, `make measure-elara_eom`, `make flat-timing` | The own measurements of clock trees, Gray pointers, utilization, channels, SLVT share, summed IR drop and flat timing, from each level's sign-off outputs (`MEASURE_FROM=placed` or a later stage reads the flow's own). |
 | `make handoff`, `make check-handoff` | The hand-off views of both levels in `build/handoff/LEVEL/` (GDS, LEF, Liberty at three corners, netlist, SPEF per corner, SDC per mode) from the final databases, and their read-back; see [doc/integration.rst](doc/integration.rst). |
