@@ -118,3 +118,17 @@ core_clk, rx_clk``.
 The power over the dwell is eight times the figure of the whole run, since
 the lane counts four hits a word on every word only inside the dwell. The
 lane's own drop stays inside its 0.5% share, so its grid is unchanged.
+
+eom_lane-signoff-11: the lane again, on the top's closing commit
+----------------------------------------------------------------
+
+The lane's files are those of ``eom_lane-signoff-10``; this run puts the
+lane's verdict on the same commit as the top's closing run (41add7f), with
+the top's run beside it. ``signoff run signoff/eom_lane.toml -j 3
+--record --out build/signoff/eom_lane`` took 64 minutes (12:49 to 13:53
+UTC) and ended ``SIGNOFF PASS eom_lane: 28 passed; not applicable:
+frozen, macros, antenna, rebuilt, levels, record``, with the faults check
+4 of 4. Its figures equal those of ``eom_lane-signoff-10`` (setup
++28.9 ps at SS, hold +12.9 ps at FF, power 20.89 mW, IR drop 0.33%,
+clock_skew_ns 57.7 ps, cell area 6,451.5 um2), so ``--record`` left
+``runs/signoff.csv`` unchanged.
