@@ -1,6 +1,97 @@
 elara_eom whole sign-off runs
 =============================
 
+``elara_eom-signoff-whole-6``
+-----------------------------
+
+::
+
+    signoff run signoff/elara_eom.toml -j 12 --record --out build/signoff/elara_eom
+
+on commit 41add7f, on the layout of ``elara_eom-eco-9`` (50 delay cells at
+the early lanes' ``scan_clk`` pins, ``runs/elara_eom-scan-clock.rst``),
+with the lane's run ``eom_lane-signoff-11`` started beside it at the same
+minute. 178 minutes (12:49 to 15:47 UTC).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 92 s
+   PASS  structure    7 of 7 items passed, 96 s
+   PASS  design       14 of 14 items passed, 111 s
+   PASS  equiv        6 of 6 items passed, 134 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        25 of 25 items passed, 250 s
+   PASS  coverage     9 of 9 items passed, 385 s
+   PASS  rtl          6 of 6 items passed, 388 s
+   PASS  gatesim      24 of 24 items passed, 921 s
+   PASS  lvs          7 of 7 items passed, 1886 s
+   PASS  mutants      2 of 2 items passed, 1896 s
+   PASS  grid         7 of 7 items passed, 3433 s
+   PASS  power        13 of 13 items passed, 3704 s
+   PASS  crossings    7 of 7 items passed, 3856 s
+   PASS  placement    4 of 4 items passed, 3973 s
+   PASS  drc          3 of 3 items passed, 4448 s
+   PASS  electrical   13 of 13 items passed, 5234 s
+   PASS  parasitics   3 of 3 items passed, 5236 s
+   PASS  slack        36 of 36 items passed, 5240 s
+   PASS  corners      11 of 11 items passed, 5242 s
+   PASS  macros       15 of 15 items passed, 5252 s
+   PASS  ir           2 of 2 items passed, 5762 s
+   PASS  exceptions   3 of 3 items passed, 9454 s
+   PASS  clocks       10 of 10 items passed, 9454 s
+   PASS  sdc          32 of 32 items passed, 9459 s
+   PASS  constrained  19 of 19 items passed, 9461 s
+   PASS  routing      5 of 5 items passed, 10133 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail eom_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 327 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL elara_eom (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, record
+
+What it shows
+-------------
+
+- ``sdc`` passes 32 of 32: the phase outputs now count from the mean
+  scan_clk arrival at the top's registers in shift mode, as the shift
+  entry asks, and their hold is met. The pending row of the phase outputs
+  is removed.
+- ``levels`` failed on the order of the runs, not on the design: the
+  lane's run emptied ``build/signoff/eom_lane`` when it started and wrote
+  its ``report.json`` (``SIGNOFF PASS eom_lane``) only at 13:53, while the
+  top's run read that folder near its start. ``signoff run
+  signoff/elara_eom.toml --only levels`` on the same files after both runs
+  passed (1 of 1, ``SIGNOFF PARTIAL``).
+- The top's ``power`` and ``ir`` came out far lower, most likely for the
+  same reason (the lanes counted without their own run's power, which was
+  not read here): 143.7 mW in all (119.7 mW of it in the
+  lanes and memories) and 1.66% of drop, against 310.8 mW and 2.07% in
+  ``elara_eom-signoff-whole-5``, whose run read the lane's 20.89 mW. These
+  two figures of this run are undercounted and are not used; ``--record``
+  wrote them to ``runs/signoff.csv`` as the command gives them. The grid
+  and the lanes' power are unchanged since ``elara_eom-signoff-whole-5``.
+- Slack in both modes at all corners: setup +26.2 ps at SS, hold +22.3 ps
+  at FF (func and shift), shift hold +53.2 ps at SS. DRC, LVS, routing,
+  electrical, clocks, constrained, exceptions and the three planted faults
+  pass.
+
+The top is therefore not signed off by this run. The next whole run of the
+top has to start after the lane's run has ended, as ``make signoff`` orders
+them.
+
+Own checks on the outputs of this run and of ``eom_lane-signoff-11``
+(``make measure-eom_lane flat-timing``, ``make SIM_STAGE=final check-scan
+check-reset``): flat setup +17.2 ps at SS (raw core reset to lane 7's
+first synchronizer stage) and hold +13.1 ps at FF in both modes, all 5,468
+port delays on the references of ``doc/interface.rst``; the lane's clock
+and Gray measurements pass; the scan shift and reset simulations of both
+final netlists pass. ``make measure-elara_eom`` was not run on this run's
+outputs.
+
+
 ``elara_eom-signoff-whole-5``
 -----------------------------
 

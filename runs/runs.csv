@@ -82,3 +82,4 @@ elara_eom-eco-8,elara_eom,final after ECO with area priced low (extracted; elara
 elara_eom-signoff-whole-5,elara_eom,whole sign-off with record (elara_eom-eco-6 rebuilt; SIGNOFF OPEN on the phase outputs' shift delay),32.7,0.0,23.3,,0,9379.8,elara_eom-signoff-whole.rst
 elara_eom-eco-9,elara_eom,final after ECO with delay cells at the early lanes' scan_clk pins (extracted; elara_eom-route-11 rebuilt identically),35.0,0.0,25.0,,0,162380.6,elara_eom-scan-clock.rst
 eom_lane-signoff-11,eom_lane,whole sign-off with record on commit 41add7f (eom_lane-eco-5; SIGNOFF PASS),28.9,0.0,12.9,,0,6451.5,eom_lane-signoff-whole.rst
+elara_eom-signoff-whole-6,elara_eom,whole sign-off with record (elara_eom-eco-9; SIGNOFF FAIL on levels only: the lane's run beside it had not yet written its report; power and IR undercounted),26.2,0.0,22.3,,0,9186.2,elara_eom-signoff-whole.rst
