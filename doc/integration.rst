@@ -422,10 +422,14 @@ fail.
 What is not signed off
 ----------------------
 
-The lane is signed off. The top is not: its whole sign-off run
-(``elara_eom-signoff-whole-5``) passes every check but one item, the delay
-of the phase outputs in shift mode, which the sign-off reads against the
-mean scan_clk arrival at the top's registers. The views come from that
-layout. The open item stands in ``signoff/pending`` with its figure and
-cause, and the status section of the README summarizes it.
+The lane is signed off (``eom_lane-signoff-11``). The top is not: its
+latest whole sign-off run (``elara_eom-signoff-whole-6``, layout
+``elara_eom-eco-9``) passes every check but ``levels``, which failed because
+the lane's own run, started beside it, had not yet written its report; the
+same check passes when run alone on the same files. That run's power and
+IR drop came out too low for the same reason, so the power and IR figures
+on this page are those of ``elara_eom-signoff-whole-5`` (layout
+``elara_eom-eco-6``, the same grid and lanes). A whole run of the top after
+the lane's is still to be made, and the status section of the README
+summarizes what stands open.
 Read both before you take a figure on this page as final.

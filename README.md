@@ -25,13 +25,12 @@ from a report, a review or a failing test, named in its commit.
 Closed:
 
 - The lane is signed off on its current layout: `SIGNOFF PASS eom_lane`,
-  27 passed, with `--record` (`eom_lane-signoff-10`,
-  `runs/eom_lane-signoff-whole.rst`): setup +28.9 ps at SS and hold
-  +12.9 ps at FF in both modes, DRC and LVS clean, power 20.89 mW over the
-  top's dwell, IR drop 0.33% against its 0.5% share, gate-level
-  simulation, equivalence, crossings, coverage and mutants. Its own checks'
-  planted faults pass the sign-off's `faults` check (4 of 4, run alone on
-  the same configuration).
+  28 passed, with `--record` (`eom_lane-signoff-11` on commit 41add7f, the
+  same figures as `eom_lane-signoff-10`, `runs/eom_lane-signoff-whole.rst`):
+  setup +28.9 ps at SS and hold +12.9 ps at FF in both modes, DRC and LVS
+  clean, power 20.89 mW over the top's dwell, IR drop 0.33% against its
+  0.5% share, gate-level simulation, equivalence, crossings, coverage,
+  mutants and its own checks' four planted faults.
 - The lane's clock roots: one port buffer ahead of each clock mux and SLVT
   trees take its latest core register from 349.6 to 298.2 ps (flow) and
   278.7 ps on the sign-off outputs, against its 300 ps share
@@ -46,20 +45,27 @@ Closed:
   directions and a tag wrap inside the window; every bin and result row
   equals the reference model, with no hit lost or duplicated (`make
   check-accept`, about 25 s, in CI; a planted lost word fails it).
-- The top's layout on the rebuilt trees (`elara_eom-eco-6`, commit
-  782144b, built again identically from commit 6e0d569): its whole
-  sign-off run with `--record` (`elara_eom-signoff-whole-5`,
-  `runs/elara_eom-signoff-whole.rst`) passes 29 checks and fails none but
-  the one pending item below: setup +32.7 ps at SS and hold +23.3 ps at FF
-  in both modes, DRC, LVS, routing, electrical, clocks, constrained,
-  crossings, IR drop 2.07% against its 2.5% share, equivalence, bench,
-  coverage, mutants and the own checks' three planted faults.
-- The top's own measurements on those sign-off outputs: core_clk insertion
-  587.8 ps at SS against 650 ps, with 62.5 ps of skew across the block
-  against 120 ps; flat timing met in both modes (setup +15.0 ps at SS,
-  hold +13.1 ps at FF) with all 5,468 port delays on the references of
-  `doc/interface.rst`; static IR drop summed over the levels 2.392% of VDD
-  and 2.172% of VSS against 3%; SLVT 16.9%.
+- The phase outputs in shift mode: the ECO puts 50 delay cells at the
+  scan_clk pins of the lanes that the scan clock chain reaches first, so
+  that each lane's phase outputs hold against the mean scan_clk arrival at
+  the top's registers, from which the constraints now count them, as the
+  shift entry asks. Everything ahead of the ECO is byte for byte the layout
+  of `elara_eom-eco-6` (`elara_eom-eco-9`, `runs/elara_eom-scan-clock.rst`).
+- The top's layout `elara_eom-eco-9` (commit 41add7f): its whole sign-off
+  run with `--record` (`elara_eom-signoff-whole-6`,
+  `runs/elara_eom-signoff-whole.rst`) passes 29 checks, `sdc` among them
+  (32 of 32): setup +26.2 ps at SS and hold +22.3 ps at FF in both modes,
+  DRC, LVS, routing, electrical, clocks, constrained, exceptions,
+  crossings, equivalence, bench, coverage, mutants and the own checks'
+  three planted faults. It fails only `levels` (see Open).
+- Own checks on those outputs: flat timing met in both modes (setup
+  +17.2 ps at SS, hold +13.1 ps at FF) with all 5,468 port delays on the
+  references of `doc/interface.rst`. The top's core_clk insertion (587.8 ps
+  at SS against 650 ps, skew 62.5 ps against 120 ps), summed IR drop
+  (2.392% of VDD, 2.172% of VSS against 3%) and SLVT share (16.9%) are
+  those measured on `elara_eom-signoff-whole-5` (`elara_eom-eco-6`, the
+  same trees and grid); `make measure-elara_eom` was not run on
+  `elara_eom-signoff-whole-6`.
 - Scan chains are whole at both levels (lane 1,864 x 3, 1,863 and 1,101;
   top 2,180 x 4 and 94; 40 lane chains joined), and the shift and
   four-state reset simulations of both final netlists pass.
@@ -71,28 +77,31 @@ Closed:
   (`make handoff check-handoff`), and `doc/integration.rst` gives the
   integration notes.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- The top is not signed off: its whole run ends `SIGNOFF OPEN elara_eom`
-  on one item. The phase outputs in shift mode count from the `scan_clk`
-  port, as in func mode they count from their rx_clk port, but the locked
-  `phase*` entry sets no `against = "pin"` and the lock check refuses that
-  key in the project's own shift entry, so `sdc` reads their delay against
-  the mean arrival at the top's registers ([0.524, 1.064] ns at SS, where
-  the entry asks a min of at most 0). Delay cells that bring the early
-  lanes' scan clock to that mean closed shift mode, but the rebuilt layout
-  then missed func setup by 45 ps after the ECO
-  (`runs/elara_eom-scan-clock.rst`), so the layout stays without them and
-  the item stays pending with its figures.
+- The top is not signed off. `elara_eom-signoff-whole-6` ends `SIGNOFF FAIL
+  elara_eom` on `levels` alone ("no run of its own has judged this GDS"),
+  because the lane's run was started beside it and had emptied
+  `build/signoff/eom_lane` when the top's run read it; `signoff run
+  --only levels` on the same files afterwards passes. The same run's power
+  (143.7 mW) and IR drop (1.66%) came out far below those of
+  `elara_eom-signoff-whole-5` (310.8 mW, 2.07%), most likely for the same
+  reason, and are not used. A whole run of the top after the lane's run,
+  as `make signoff` orders them, is still to be made.
 - Release 1.0 has not been made: it needs the top signed off first.
+- Open rows of `signoff/pending` are the placed stage's own (hold and
+  setup with ideal clocks, check_setup's unclocked and unconstrained
+  lists), each met or explained at the final layout.
 - The bench's twelve runs took 122 s in all in the top's sign-off run
   (`elara_eom-signoff-whole-5`), over the 40 s that the command names as
   the point where gate-level simulation and mutants become slow.
 
 The figures name their runs in `runs/`. The lane's figures are those of
-`eom_lane-signoff-10` (layout `eom_lane-eco-5`, commit e2e643f), and the
-top's those of `elara_eom-signoff-whole-5` on the layout `elara_eom-eco-6`
-(run on commit 6e0d569).
+`eom_lane-signoff-11` (layout `eom_lane-eco-5`, run on commit 41add7f), and
+the top's those of `elara_eom-signoff-whole-6` on the layout
+`elara_eom-eco-9` (run on commit 41add7f), except the power, IR drop and
+clock figures, which come from `elara_eom-signoff-whole-5` on the layout
+`elara_eom-eco-6` (run on commit 6e0d569), as marked.
 
 ## RTL freeze
 
@@ -106,21 +115,21 @@ flows, constraints and the bench may still change.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +28.9 ps (`eom_lane-signoff-10`) | `runs/eom_lane-signoff-whole.rst` |
-| Hold at FF, lane | met at sign-off | +12.9 ps, both modes (`eom_lane-signoff-10`) | `runs/eom_lane-signoff-whole.rst` |
-| core_clk setup and hold, top | met at sign-off | +32.7 ps at SS and +23.3 ps at FF, both modes (`elara_eom-signoff-whole-5`); flat +15.0 ps and +13.1 ps | `runs/elara_eom-signoff-whole.rst` |
-| Crossing and reset bounds | 600 ps | met (sign-off crossings and slack, `elara_eom-signoff-whole-5`); raw core reset to lane 7's first synchronizer stage +15.0 ps in flat timing | `runs/elara_eom-signoff-whole.rst` |
+| core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +28.9 ps (`eom_lane-signoff-11`) | `runs/eom_lane-signoff-whole.rst` |
+| Hold at FF, lane | met at sign-off | +12.9 ps, both modes (`eom_lane-signoff-11`) | `runs/eom_lane-signoff-whole.rst` |
+| core_clk setup and hold, top | met at sign-off | +26.2 ps at SS and +22.3 ps at FF, both modes (`elara_eom-signoff-whole-6`); flat +17.2 ps and +13.1 ps | `runs/elara_eom-signoff-whole.rst` |
+| Crossing and reset bounds | 600 ps | met (sign-off crossings and slack, `elara_eom-signoff-whole-6`); raw core reset to lane 7's first synchronizer stage +17.2 ps in flat timing | `runs/elara_eom-signoff-whole.rst` |
 | Throughput | 4 hits a lane word | 4.0 (bench workload run) | `signoff run --only bench` |
 | Hits lost or duplicated with 8 words of skew and the ppm spread | none | none in 8 lanes over 12,288 slots, every bin and result row equal to the reference model (`make check-accept`, seed 1) | `doc/verification.rst` |
 | Lane size | about 36,000 instances | 37,987 cells at `N_BINS` = 32 | lane sign-off figures |
-| Partition utilization | 62% after routing | 60.98% (`eom_lane-signoff-10`) | `make measure-eom_lane` |
-| Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 278.7 ps, rx 215.7 ps, skew 17.4 ps and 9.8 ps (own measurement, `eom_lane-signoff-10`) | `make measure-eom_lane` |
+| Partition utilization | 62% after routing | 60.98% (`eom_lane-signoff-11`) | `make measure-eom_lane` |
+| Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 278.7 ps, rx 215.7 ps, skew 17.4 ps and 9.8 ps (own measurement, `eom_lane-signoff-11`) | `make measure-eom_lane` |
 | Top core clock | insertion 650 ps, skew 120 ps | 587.8 ps, 62.5 ps (own flat measurement at SS on the outputs of `elara_eom-signoff-whole-5`) | `make measure-elara_eom` |
-| Gray pointer bit-to-bit skew | 200 ps | 18.3 ps write, 4.0 ps read (`eom_lane-signoff-10`) | `make measure-eom_lane` |
+| Gray pointer bit-to-bit skew | 200 ps | 18.3 ps write, 4.0 ps read (`eom_lane-signoff-11`) | `make measure-eom_lane` |
 | Top channels | at most 10 um | 8.046 um between lanes, 8.100 um under the PLL | `make measure-elara_eom` |
-| SLVT share | at most 35% of cells | 11.0% (lane, `eom_lane-signoff-10`), 16.9% (top, `elara_eom-signoff-whole-5`) | `make measure-eom_lane`, `make measure-elara_eom` |
+| SLVT share | at most 35% of cells | 11.0% (lane, `eom_lane-signoff-11`), 16.9% (top, `elara_eom-signoff-whole-5`) | `make measure-eom_lane`, `make measure-elara_eom` |
 | Spilled carry written | within 8 core cycles | 3 edges in the lane plus 4 in the top (5 for lanes 5 to 7), asserted in every bench run | `doc/lane.rst`, `doc/top.rst` |
-| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.33% over the dwell (`eom_lane-signoff-10`); top 2.07% (`elara_eom-signoff-whole-5`); summed 2.392% VDD, 2.172% VSS | `make measure-elara_eom` |
+| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.33% over the dwell (`eom_lane-signoff-11`); top 2.07% (`elara_eom-signoff-whole-5`); summed 2.392% VDD, 2.172% VSS | `make measure-elara_eom` |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 95%, lane 90% and 90% | `doc/verification.rst` |
 | Coverage | 90% of lines and branches | 99.1% and 98.2% | `doc/verification.rst` |
 
