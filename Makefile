@@ -321,12 +321,14 @@ reset-bad-%: $(sim_cells)
 # fails, and the target fails if any did.
 .PHONY: signoff
 SIGNOFF_OUT := $(BUILD)/signoff
+# Extra options for both sign-off runs, such as --record
+SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds-eom_lane views-eom_lane || exit 1; \
-	signoff run signoff/eom_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eom_lane || status=1; \
+	signoff run signoff/eom_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eom_lane || status=1; \
 	$(MAKE) --no-print-directory gds-elara_eom || exit 1; \
-	signoff run signoff/elara_eom.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/elara_eom || status=1; \
+	signoff run signoff/elara_eom.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/elara_eom || status=1; \
 	for target in check-scan check-reset measure-eom_lane measure-elara_eom flat-timing; do \
 		$(MAKE) --no-print-directory SIM_STAGE=final $$target || status=1; \
 	done; \
