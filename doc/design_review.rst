@@ -133,7 +133,9 @@ model or flow run that covers it; :doc:`verification` describes the runs.
        gives 599.7 ps on the top's current layout
        (``runs/elara_eom-clock-insertion.rst``), and the own flat
        measurement on the sign-off outputs of ``elara_eom-signoff-whole-5``
-       587.8 ps with 62.5 ps of skew.
+       587.8 ps with 62.5 ps of skew; on those of
+       ``elara_eom-signoff-whole-7`` (layout ``elara_eom-eco-9``) 588.4 ps
+       with 62.5 ps.
    * - R13
      - The top must carry every lane's current to the lane pins on M6 and
        M7, and a top fed at every strap shows no drop.
@@ -145,9 +147,10 @@ model or flow run that covers it; :doc:`verification` describes the runs.
        ``runs/elara_eom-signoff-whole.rst``): the top 1.69% of VDD at its
        own feed points in ``elara_eom-signoff-whole-2`` with the lane's
        power of its whole run. With the lane's power over the dwell (20.89
-       mW), 2.07% in ``elara_eom-signoff-whole-5``, and summed over the
-       levels 2.392% (VDD) and 2.172% (VSS) against 3%
-       (``make measure-elara_eom``).
+       mW), 2.07% in ``elara_eom-signoff-whole-5`` and 2.066% in
+       ``elara_eom-signoff-whole-7``, and summed over the levels 2.392%
+       (VDD) and 2.172% (VSS) against 3% (``make measure-elara_eom``, on
+       both runs' outputs).
    * - R14
      - APB budgets of 2.5 ns in and 2.75 ns out with 150 ps of uncertainty
        leave no time for a path from an APB input to an APB output.

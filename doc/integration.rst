@@ -267,7 +267,8 @@ in which all lanes count four hits a word and APB runs at 5 ns.
      - Source
    * - One lane, ``eom_lane``
      - 20.89 mW
-     - sign-off run ``eom_lane-signoff-10`` of the lane
+     - sign-off run ``eom_lane-signoff-12`` of the lane (the same figure
+       since ``eom_lane-signoff-10``)
    * - Each active fakeram_256x128
      - 3 mW
      - estimate of the specification, used for the grid
@@ -276,8 +277,9 @@ in which all lanes count four hits a word and APB runs at 5 ns.
      - estimate of the specification, used for the grid
    * - Whole block, ``elara_eom``
      - 310.8 mW, of which 286.8 mW in the lanes and memories
-     - whole sign-off run ``elara_eom-signoff-whole-5`` of the top, with
+     - whole sign-off run ``elara_eom-signoff-whole-7`` of the top, with
        each lane at 20.89 mW, see ``runs/elara_eom-signoff-whole.rst``
+       (the same total as ``elara_eom-signoff-whole-5``)
 
 The memories have a typical Liberty view only, so any figure that
 includes them is an estimate.
@@ -295,15 +297,15 @@ the chip's layers above M7 is not included.
      - Result
    * - Lane
      - 0.5%
-     - 0.33% of VDD (``eom_lane-signoff-10``)
+     - 0.33% of VDD (``eom_lane-signoff-12``)
    * - Top
      - 2.5%
-     - 2.07% of VDD at the top's feed points
-       (``elara_eom-signoff-whole-5``)
+     - 2.066% of VDD and 1.848% of VSS at the top's feed points
+       (``elara_eom-signoff-whole-7``)
    * - Both, summed at the lanes
      - 3%
      - 2.392% of VDD and 2.172% of VSS (``make measure-elara_eom`` on the
-       sign-off outputs)
+       sign-off outputs of ``elara_eom-signoff-whole-7``)
 
 The result of the top holds only for the feed points that its sign-off
 assumes. The chip grid lands on the M7 straps under the bumps of a 40 um
@@ -422,14 +424,11 @@ fail.
 What is not signed off
 ----------------------
 
-The lane is signed off (``eom_lane-signoff-11``). The top is not: its
-latest whole sign-off run (``elara_eom-signoff-whole-6``, layout
-``elara_eom-eco-9``) passes every check but ``levels``, which failed because
-the lane's own run, started beside it, had not yet written its report; the
-same check passes when run alone on the same files. That run's power and
-IR drop came out too low for the same reason, so the power and IR figures
-on this page are those of ``elara_eom-signoff-whole-5`` (layout
-``elara_eom-eco-6``, the same grid and lanes). A whole run of the top after
-the lane's is still to be made, and the status section of the README
-summarizes what stands open.
-Read both before you take a figure on this page as final.
+Both levels are signed off on one commit from a clean checkout: ``make
+signoff`` on commit 6a68adf ended ``SIGNOFF PASS eom_lane``
+(``eom_lane-signoff-12``) and ``SIGNOFF PASS elara_eom``
+(``elara_eom-signoff-whole-7``), and the figures on this page come from
+those runs (``runs/release.rst``). The lane's run with the release bars
+passes; the top's has not been made, so release 1.0 is not marked yet. The
+status section of the README summarizes what stands open.
+

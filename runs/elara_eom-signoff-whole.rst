@@ -1,6 +1,23 @@
 elara_eom whole sign-off runs
 =============================
 
+``elara_eom-signoff-whole-7``
+-----------------------------
+
+The top's run of ``make signoff`` from a clean checkout of commit 6a68adf
+with an empty build folder, after the lane's run of the same command had
+ended (``signoff run signoff/elara_eom.toml -j 14 --record``, 187 minutes):
+``SIGNOFF PASS elara_eom: 30 passed; not applicable: frozen, antenna,
+rebuilt, record``. The layout is ``elara_eom-eco-9``, rebuilt byte for
+byte. ``levels`` passes, and ``power`` (310.8 mW) and ``ir`` (2.066% of
+VDD, 1.848% of VSS) read the lane's power again, as in
+``elara_eom-signoff-whole-5``; ``--record`` wrote the power back to
+``runs/signoff.csv``. Setup +26.2 ps at SS and hold +22.3 ps at FF in both
+modes, as in ``elara_eom-signoff-whole-6``. The verdict lines, the time of
+each step and the own checks of the same outputs are in
+``runs/release.rst``.
+
+
 ``elara_eom-signoff-whole-6``
 -----------------------------
 

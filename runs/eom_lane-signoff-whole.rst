@@ -132,3 +132,15 @@ frozen, macros, antenna, rebuilt, levels, record``, with the faults check
 +28.9 ps at SS, hold +12.9 ps at FF, power 20.89 mW, IR drop 0.33%,
 clock_skew_ns 57.7 ps, cell area 6,451.5 um2), so ``--record`` left
 ``runs/signoff.csv`` unchanged.
+
+
+``eom_lane-signoff-12`` and ``eom_lane-release-1``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's run of ``make signoff`` from a clean checkout of commit 6a68adf
+(``-j 14 --record``, 28 minutes) ended ``SIGNOFF PASS eom_lane: 28
+passed`` on the layout ``eom_lane-eco-5`` rebuilt byte for byte, with the
+figures of ``eom_lane-signoff-11``, so ``runs/signoff.csv`` did not change.
+The release run on the same outputs (``--release -j 4``, 61 minutes) ended
+``SIGNOFF PASS eom_lane: 29 passed``. Both are recorded in
+``runs/release.rst``.

@@ -83,3 +83,6 @@ elara_eom-signoff-whole-5,elara_eom,whole sign-off with record (elara_eom-eco-6 
 elara_eom-eco-9,elara_eom,final after ECO with delay cells at the early lanes' scan_clk pins (extracted; elara_eom-route-11 rebuilt identically),35.0,0.0,25.0,,0,162380.6,elara_eom-scan-clock.rst
 eom_lane-signoff-11,eom_lane,whole sign-off with record on commit 41add7f (eom_lane-eco-5; SIGNOFF PASS),28.9,0.0,12.9,,0,6451.5,eom_lane-signoff-whole.rst
 elara_eom-signoff-whole-6,elara_eom,whole sign-off with record (elara_eom-eco-9; SIGNOFF FAIL on levels only: the lane's run beside it had not yet written its report; power and IR undercounted),26.2,0.0,22.3,,0,9186.2,elara_eom-signoff-whole.rst
+eom_lane-signoff-12,eom_lane,whole sign-off with record from a clean checkout (make signoff on commit 6a68adf; eom_lane-eco-5 rebuilt byte for byte; SIGNOFF PASS),28.9,0.0,12.9,,0,6451.5,release.rst
+elara_eom-signoff-whole-7,elara_eom,whole sign-off with record from a clean checkout (make signoff on commit 6a68adf; elara_eom-eco-9 rebuilt byte for byte; SIGNOFF PASS),26.2,0.0,22.3,,0,9186.2,release.rst
+eom_lane-release-1,eom_lane,sign-off with release bars on the outputs of eom_lane-signoff-12 (SIGNOFF PASS),28.9,0.0,12.9,,0,6451.5,release.rst

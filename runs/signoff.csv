@@ -10,7 +10,7 @@ elara_eom,exceptions,18
 elara_eom,hold_slack_ns,0.022317
 elara_eom,max_delays_ns,0.6
 elara_eom,period_ns,0.709
-elara_eom,power_mw,143.705
+elara_eom,power_mw,310.811
 elara_eom,setup_slack_ns,0.026202
 elara_eom,synth_cells,37979
 elara_eom,timed_endpoints,41292

@@ -24,9 +24,16 @@ from a report, a review or a failing test, named in its commit.
 
 Closed:
 
-- The lane is signed off on its current layout: `SIGNOFF PASS eom_lane`,
-  28 passed, with `--record` (`eom_lane-signoff-11` on commit 41add7f, the
-  same figures as `eom_lane-signoff-10`, `runs/eom_lane-signoff-whole.rst`):
+- Both levels are signed off on one commit, from a clean checkout with an
+  empty build folder: `make signoff` on commit 6a68adf rebuilt both layouts
+  byte for byte and ended `SIGNOFF PASS eom_lane` (28 passed,
+  `eom_lane-signoff-12`) and then `SIGNOFF PASS elara_eom` (30 passed,
+  `elara_eom-signoff-whole-7`), with every own check of the final layouts
+  passing (`runs/release.rst`). The lane's run with the release bars
+  passes too (`eom_lane-release-1`, 29 passed).
+- The lane on its current layout: `SIGNOFF PASS eom_lane`,
+  28 passed, with `--record` (`eom_lane-signoff-12`, the
+  same figures as `eom_lane-signoff-10` and `-11`, `runs/eom_lane-signoff-whole.rst`):
   setup +28.9 ps at SS and hold +12.9 ps at FF in both modes, DRC and LVS
   clean, power 20.89 mW over the top's dwell, IR drop 0.33% against its
   0.5% share, gate-level simulation, equivalence, crossings, coverage,
@@ -51,21 +58,20 @@ Closed:
   the top's registers, from which the constraints now count them, as the
   shift entry asks. Everything ahead of the ECO is byte for byte the layout
   of `elara_eom-eco-6` (`elara_eom-eco-9`, `runs/elara_eom-scan-clock.rst`).
-- The top's layout `elara_eom-eco-9` (commit 41add7f): its whole sign-off
-  run with `--record` (`elara_eom-signoff-whole-6`,
-  `runs/elara_eom-signoff-whole.rst`) passes 29 checks, `sdc` among them
-  (32 of 32): setup +26.2 ps at SS and hold +22.3 ps at FF in both modes,
-  DRC, LVS, routing, electrical, clocks, constrained, exceptions,
-  crossings, equivalence, bench, coverage, mutants and the own checks'
-  three planted faults. It fails only `levels` (see Open).
-- Own checks on those outputs: flat timing met in both modes (setup
-  +17.2 ps at SS, hold +13.1 ps at FF) with all 5,468 port delays on the
-  references of `doc/interface.rst`. The top's core_clk insertion (587.8 ps
-  at SS against 650 ps, skew 62.5 ps against 120 ps), summed IR drop
-  (2.392% of VDD, 2.172% of VSS against 3%) and SLVT share (16.9%) are
-  those measured on `elara_eom-signoff-whole-5` (`elara_eom-eco-6`, the
-  same trees and grid); `make measure-elara_eom` was not run on
-  `elara_eom-signoff-whole-6`.
+- The top on its layout `elara_eom-eco-9`: `SIGNOFF PASS elara_eom`, 30
+  passed, with `--record` (`elara_eom-signoff-whole-7`,
+  `runs/elara_eom-signoff-whole.rst`, `runs/release.rst`), `sdc` among
+  them (32 of 32): setup +26.2 ps at SS and hold +22.3 ps at FF in both
+  modes, power 310.8 mW, IR drop 2.066% of VDD and 1.848% of VSS at its
+  feed points against its 2.5% share, DRC, LVS, routing, electrical,
+  clocks, constrained, exceptions, crossings, levels, equivalence, bench,
+  coverage, mutants and the own checks' three planted faults.
+- Own checks on those outputs (the same `make signoff`): flat timing met
+  in both modes (setup +17.2 ps at SS, hold +13.1 ps at FF) with all 5,468
+  port delays on the references of `doc/interface.rst`; the top's core_clk
+  insertion 588.4 ps at SS against 650 ps, skew 62.5 ps against 120 ps;
+  summed IR drop 2.392% of VDD and 2.172% of VSS against 3%; SLVT share
+  17.5%.
 - Scan chains are whole at both levels (lane 1,864 x 3, 1,863 and 1,101;
   top 2,180 x 4 and 94; 40 lane chains joined), and the shift and
   four-state reset simulations of both final netlists pass.
@@ -74,34 +80,29 @@ Closed:
 - eqcheck proves both final netlists equal to the RTL (lane 22 s, top
   33 s), and CI now takes the top through routing and the ECO.
 - The hand-off views of both levels build from make and read back
-  (`make handoff check-handoff`), and `doc/integration.rst` gives the
-  integration notes.
+  (`make handoff check-handoff`, run on the layouts `eom_lane-eco-5` and
+  `elara_eom-eco-9`), and `doc/integration.rst` gives the integration
+  notes.
 
 Open:
 
-- The top is not signed off. `elara_eom-signoff-whole-6` ends `SIGNOFF FAIL
-  elara_eom` on `levels` alone ("no run of its own has judged this GDS"),
-  because the lane's run was started beside it and had emptied
-  `build/signoff/eom_lane` when the top's run read it; `signoff run
-  --only levels` on the same files afterwards passes. The same run's power
-  (143.7 mW) and IR drop (1.66%) came out far below those of
-  `elara_eom-signoff-whole-5` (310.8 mW, 2.07%), most likely for the same
-  reason, and are not used. A whole run of the top after the lane's run,
-  as `make signoff` orders them, is still to be made.
-- Release 1.0 has not been made: it needs the top signed off first.
+- Release 1.0 is not marked yet: the clean `make signoff` and the lane's
+  release run have passed (`runs/release.rst`), but the top's run with the
+  release bars (`signoff run signoff/elara_eom.toml --release`, about three
+  hours) has not been made.
 - Open rows of `signoff/pending` are the placed stage's own (hold and
   setup with ideal clocks, check_setup's unclocked and unconstrained
   lists), each met or explained at the final layout.
-- The bench's twelve runs took 122 s in all in the top's sign-off run
-  (`elara_eom-signoff-whole-5`), over the 40 s that the command names as
-  the point where gate-level simulation and mutants become slow.
+- The bench's twelve runs took 108 s in all in the top's sign-off run
+  (`elara_eom-signoff-whole-7`; 122 s in `elara_eom-signoff-whole-5`),
+  over the 40 s that the command names as the point where gate-level
+  simulation and mutants become slow.
 
-The figures name their runs in `runs/`. The lane's figures are those of
-`eom_lane-signoff-11` (layout `eom_lane-eco-5`, run on commit 41add7f), and
-the top's those of `elara_eom-signoff-whole-6` on the layout
-`elara_eom-eco-9` (run on commit 41add7f), except the power, IR drop and
-clock figures, which come from `elara_eom-signoff-whole-5` on the layout
-`elara_eom-eco-6` (run on commit 6e0d569), as marked.
+The figures name their runs in `runs/`. They all come from the clean
+`make signoff` on commit 6a68adf: the lane's from `eom_lane-signoff-12`
+(layout `eom_lane-eco-5`), the top's from `elara_eom-signoff-whole-7`
+(layout `elara_eom-eco-9`), and the own measurements and flat timing from
+the same run's own checks.
 
 ## RTL freeze
 
@@ -115,21 +116,21 @@ flows, constraints and the bench may still change.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +28.9 ps (`eom_lane-signoff-11`) | `runs/eom_lane-signoff-whole.rst` |
-| Hold at FF, lane | met at sign-off | +12.9 ps, both modes (`eom_lane-signoff-11`) | `runs/eom_lane-signoff-whole.rst` |
-| core_clk setup and hold, top | met at sign-off | +26.2 ps at SS and +22.3 ps at FF, both modes (`elara_eom-signoff-whole-6`); flat +17.2 ps and +13.1 ps | `runs/elara_eom-signoff-whole.rst` |
-| Crossing and reset bounds | 600 ps | met (sign-off crossings and slack, `elara_eom-signoff-whole-6`); raw core reset to lane 7's first synchronizer stage +17.2 ps in flat timing | `runs/elara_eom-signoff-whole.rst` |
+| core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +28.9 ps (`eom_lane-signoff-12`) | `runs/eom_lane-signoff-whole.rst` |
+| Hold at FF, lane | met at sign-off | +12.9 ps, both modes (`eom_lane-signoff-12`) | `runs/eom_lane-signoff-whole.rst` |
+| core_clk setup and hold, top | met at sign-off | +26.2 ps at SS and +22.3 ps at FF, both modes (`elara_eom-signoff-whole-7`); flat +17.2 ps and +13.1 ps | `runs/elara_eom-signoff-whole.rst` |
+| Crossing and reset bounds | 600 ps | met (sign-off crossings and slack, `elara_eom-signoff-whole-7`); raw core reset to lane 7's first synchronizer stage +17.2 ps in flat timing | `runs/elara_eom-signoff-whole.rst` |
 | Throughput | 4 hits a lane word | 4.0 (bench workload run) | `signoff run --only bench` |
 | Hits lost or duplicated with 8 words of skew and the ppm spread | none | none in 8 lanes over 12,288 slots, every bin and result row equal to the reference model (`make check-accept`, seed 1) | `doc/verification.rst` |
 | Lane size | about 36,000 instances | 37,987 cells at `N_BINS` = 32 | lane sign-off figures |
-| Partition utilization | 62% after routing | 60.98% (`eom_lane-signoff-11`) | `make measure-eom_lane` |
-| Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 278.7 ps, rx 215.7 ps, skew 17.4 ps and 9.8 ps (own measurement, `eom_lane-signoff-11`) | `make measure-eom_lane` |
-| Top core clock | insertion 650 ps, skew 120 ps | 587.8 ps, 62.5 ps (own flat measurement at SS on the outputs of `elara_eom-signoff-whole-5`) | `make measure-elara_eom` |
-| Gray pointer bit-to-bit skew | 200 ps | 18.3 ps write, 4.0 ps read (`eom_lane-signoff-11`) | `make measure-eom_lane` |
+| Partition utilization | 62% after routing | 60.98% (`eom_lane-signoff-12`) | `make measure-eom_lane` |
+| Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 278.7 ps, rx 215.7 ps, skew 17.4 ps and 9.8 ps (own measurement, `eom_lane-signoff-12`) | `make measure-eom_lane` |
+| Top core clock | insertion 650 ps, skew 120 ps | 588.4 ps, 62.5 ps (own flat measurement at SS on the outputs of `elara_eom-signoff-whole-7`) | `make measure-elara_eom` |
+| Gray pointer bit-to-bit skew | 200 ps | 18.3 ps write, 4.0 ps read (`eom_lane-signoff-12`) | `make measure-eom_lane` |
 | Top channels | at most 10 um | 8.046 um between lanes, 8.100 um under the PLL | `make measure-elara_eom` |
-| SLVT share | at most 35% of cells | 11.0% (lane, `eom_lane-signoff-11`), 16.9% (top, `elara_eom-signoff-whole-5`) | `make measure-eom_lane`, `make measure-elara_eom` |
+| SLVT share | at most 35% of cells | 11.0% (lane, `eom_lane-signoff-12`), 17.5% (top, `elara_eom-signoff-whole-7`) | `make measure-eom_lane`, `make measure-elara_eom` |
 | Spilled carry written | within 8 core cycles | 3 edges in the lane plus 4 in the top (5 for lanes 5 to 7), asserted in every bench run | `doc/lane.rst`, `doc/top.rst` |
-| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.33% over the dwell (`eom_lane-signoff-11`); top 2.07% (`elara_eom-signoff-whole-5`); summed 2.392% VDD, 2.172% VSS | `make measure-elara_eom` |
+| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.33% over the dwell (`eom_lane-signoff-12`); top 2.066% VDD, 1.848% VSS (`elara_eom-signoff-whole-7`); summed 2.392% VDD, 2.172% VSS | `make measure-elara_eom` |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 95%, lane 90% and 90% | `doc/verification.rst` |
 | Coverage | 90% of lines and branches | 99.1% and 98.2% | `doc/verification.rst` |
 
@@ -143,8 +144,8 @@ OpenROAD draw the pictures, and Verilator runs the bench under `signoff`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, in two tracks side by side: the function checks (bench, coverage and the top's mutants), the RTL reset simulation and the acceptance run; and the lane to GDS and views, the top through routing and the ECO on them at full size, the early sign-off, the layout, flow and measurement checks on the placed and final layouts, equivalence of the final netlists, and the bad inputs that must fail. It ends with a line `N passed, N failed`. CI passed on commit 1dd07f4 in 2,381 s (40 minutes), over the 30 minutes aimed at: the layout track builds both levels to GDS one after the other at full size (the lane's flow about 10 minutes, the top's about 35), which the function track does not shorten. |
-| `make signoff` | Both levels to GDS, the sign-off command whole on the lane and then the top, the scan shift and reset simulations of the final netlists, the own measurements and flat timing. |
+| `make ci` | The test command, in two tracks side by side: the function checks (bench, coverage and the top's mutants), the RTL reset simulation and the acceptance run; and the lane to GDS and views, the top through routing and the ECO on them at full size, the early sign-off, the layout, flow and measurement checks on the placed and final layouts, equivalence of the final netlists, and the bad inputs that must fail. It ends with a line `N passed, N failed`. CI passed on commit 433388b in 2,686 s (45 minutes), over the 30 minutes aimed at: the layout track builds both levels to GDS one after the other at full size (the lane's flow about 10 minutes, the top's about 35), which the function track does not shorten. |
+| `make signoff` | Both levels to GDS, the sign-off command whole on the lane and then the top, the scan shift and reset simulations of the final netlists, the own measurements and flat timing (`SIGNOFF_FLAGS=--record` records the figures). From a clean checkout it took 4 h 11 min with `THREADS=14 SIGNOFF_CORES=14` on 15 cores (`runs/release.rst`). |
 | `make measure-eom_lane`, `make measure-elara_eom`, `make flat-timing` | The own measurements of clock trees, Gray pointers, utilization, channels, SLVT share, summed IR drop and flat timing, from each level's sign-off outputs (`MEASURE_FROM=placed` or a later stage reads the flow's own). |
 | `make handoff`, `make check-handoff` | The hand-off views of both levels in `build/handoff/LEVEL/` (GDS, LEF, Liberty at three corners, netlist, SPEF per corner, SDC per mode) from the final databases, and their read-back; see [doc/integration.rst](doc/integration.rst). |
 | `make check-accept` | The acceptance run against the reference model (`check-accept-bad` plants a lost word, which must fail). |
