@@ -428,7 +428,9 @@ Both levels are signed off on one commit from a clean checkout: ``make
 signoff`` on commit 6a68adf ended ``SIGNOFF PASS eom_lane``
 (``eom_lane-signoff-12``) and ``SIGNOFF PASS elara_eom``
 (``elara_eom-signoff-whole-7``), and the figures on this page come from
-those runs (``runs/release.rst``). The lane's run with the release bars
-passes; the top's has not been made, so release 1.0 is not marked yet. The
-status section of the README summarizes what stands open.
+those runs (``runs/release.rst``). The runs with the release bars pass
+at both levels on the same outputs (``eom_lane-release-1`` and
+``elara_eom-release-1``), and release 1.0 is commit 1ba56e4. Nothing of
+the sign-off stands open; the status section of the README lists what
+the project still notes (the bench's run time, the time CI takes).
 

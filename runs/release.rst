@@ -5,9 +5,19 @@ The release is made from a clean checkout with an empty build folder: the
 whole sign-off of both levels from the committed files (``make signoff``),
 then the sign-off command with its release bars (``--release``) at each
 level. This record keeps the command lines, the verdict lines, the time
-each step took and what failed. Version 1.0 is marked once both release
-runs have passed; the top's release run has not been made yet (see the
-end of this page).
+each step took and what failed.
+
+Version 1.0 is commit 1ba56e4. Both release runs passed on its files:
+``SIGNOFF PASS eom_lane`` (``eom_lane-release-1``) and ``SIGNOFF PASS
+elara_eom`` (``elara_eom-release-1``), on the outputs of the clean ``make
+signoff`` of commit 6a68adf. Between 6a68adf and 1ba56e4 only the README,
+``doc/`` and ``runs/`` changed, ``runs/signoff.csv`` among them with the
+figures that the clean run's ``--record`` wrote, and against which both
+release runs' ``record`` check compared. The lane's release run was made
+in the checkout at 6a68adf, after the clean run's lane record, which left
+the lane's figures in ``runs/signoff.csv`` unchanged; the top's was made
+in the same checkout after it had been moved to 1ba56e4. Nothing failed in any of the
+three runs.
 
 Clean run: ``make signoff`` on commit 6a68adf
 -------------------------------------------------
@@ -229,10 +239,63 @@ from 17:57:41 to 18:59:07 UTC (61 min, beside the top's flow and sign-off).
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS eom_lane: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
 
-Release run of the top: not made
---------------------------------
+Release run of the top: ``elara_eom-release-1``
+------------------------------------------------
 
-``signoff run signoff/elara_eom.toml --release`` has not been run: the
-top's whole run takes about three hours, and none was started that could
-not end within the working session. Version 1.0 is not marked until it
-passes on the outputs of a clean ``make signoff``.
+::
+
+    signoff run signoff/elara_eom.toml --release -j 14 --out <own folder>
+
+in the same clean checkout and build, moved to commit 1ba56e4, on the
+outputs of the clean run (the top's layout and views of
+``elara_eom-signoff-whole-7``, and the lane's report of
+``eom_lane-signoff-12``, which ``levels`` reads), from 22:22:31 on
+2026-12-24 to 01:31:47 UTC on 2026-12-25 (3 h 9 min), exit status 0.
+Nothing else ran on the machine. The figures line equals that of
+``elara_eom-signoff-whole-7``: setup +26.2 ps at SS, hold +22.3 ps at FF,
+power 310.81 mW, and ``record`` compared its 18 figures with
+``runs/signoff.csv`` and passed.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 108 s
+   PASS  structure    7 of 7 items passed, 114 s
+   PASS  design       14 of 14 items passed, 123 s
+   PASS  equiv        6 of 6 items passed, 138 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        25 of 25 items passed, 256 s
+   PASS  rtl          6 of 6 items passed, 393 s
+   PASS  coverage     9 of 9 items passed, 455 s
+   PASS  gatesim      24 of 24 items passed, 1038 s
+   PASS  grid         7 of 7 items passed, 1133 s
+   PASS  crossings    7 of 7 items passed, 1554 s
+   PASS  mutants      2 of 2 items passed, 1761 s
+   PASS  lvs          7 of 7 items passed, 2041 s
+   PASS  power        13 of 13 items passed, 3732 s
+   PASS  placement    4 of 4 items passed, 4444 s
+   PASS  macros       15 of 15 items passed, 4462 s
+   PASS  drc          3 of 3 items passed, 4800 s
+   PASS  ir           2 of 2 items passed, 6008 s
+   PASS  electrical   13 of 13 items passed, 6580 s
+   PASS  parasitics   3 of 3 items passed, 6591 s
+   PASS  slack        36 of 36 items passed, 6593 s
+   PASS  corners      11 of 11 items passed, 6596 s
+   PASS  exceptions   3 of 3 items passed, 10300 s
+   PASS  clocks       10 of 10 items passed, 10300 s
+   PASS  sdc          32 of 32 items passed, 10304 s
+   PASS  constrained  19 of 19 items passed, 10306 s
+   PASS  routing      5 of 5 items passed, 10984 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 349 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS elara_eom: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Its notes are those of the whole run: the bench's twelve runs took 108 s
+(over the 40 s note), the DRC deck ran on 443 of the die's 2,214 windows,
+the memories' power and timing are what their views state, and the
+mutant draw left survivors 2, 5 and 20 (all modules) and 91 (control),
+the ones that ``doc/verification.rst`` (Mutants and coverage) describes.

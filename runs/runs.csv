@@ -86,3 +86,4 @@ elara_eom-signoff-whole-6,elara_eom,whole sign-off with record (elara_eom-eco-9;
 eom_lane-signoff-12,eom_lane,whole sign-off with record from a clean checkout (make signoff on commit 6a68adf; eom_lane-eco-5 rebuilt byte for byte; SIGNOFF PASS),28.9,0.0,12.9,,0,6451.5,release.rst
 elara_eom-signoff-whole-7,elara_eom,whole sign-off with record from a clean checkout (make signoff on commit 6a68adf; elara_eom-eco-9 rebuilt byte for byte; SIGNOFF PASS),26.2,0.0,22.3,,0,9186.2,release.rst
 eom_lane-release-1,eom_lane,sign-off with release bars on the outputs of eom_lane-signoff-12 (SIGNOFF PASS),28.9,0.0,12.9,,0,6451.5,release.rst
+elara_eom-release-1,elara_eom,sign-off with release bars on the outputs of elara_eom-signoff-whole-7 (commit 1ba56e4; SIGNOFF PASS; version 1.0),26.2,0.0,22.3,,0,9186.2,release.rst

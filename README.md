@@ -12,6 +12,13 @@ hardened lane partition `eom_lane` and 17 SRAM macros.
 
 ## Status
 
+**Release 1.0 is commit 1ba56e4.** From a clean checkout with an empty
+build folder, `make signoff` rebuilt both layouts and signed off both
+levels, and the sign-off command with its release bars then passed at
+each level: `SIGNOFF PASS eom_lane` (`eom_lane-release-1`, 29 passed) and
+`SIGNOFF PASS elara_eom` (`elara_eom-release-1`, 31 passed). The command
+lines, verdicts and times are in `runs/release.rst`.
+
 The RTL of both levels is written at full size (`N_BINS` = 32, set from the
 lane's trial synthesis), with its specification in `doc/`, a bit-exact
 reference model, model-checked bank and read-modify-write protocols, and a
@@ -29,8 +36,10 @@ Closed:
   byte for byte and ended `SIGNOFF PASS eom_lane` (28 passed,
   `eom_lane-signoff-12`) and then `SIGNOFF PASS elara_eom` (30 passed,
   `elara_eom-signoff-whole-7`), with every own check of the final layouts
-  passing (`runs/release.rst`). The lane's run with the release bars
-  passes too (`eom_lane-release-1`, 29 passed).
+  passing (`runs/release.rst`). The runs with the release bars pass at
+  both levels on the same outputs (`eom_lane-release-1`, 29 passed;
+  `elara_eom-release-1`, 31 passed, 3 h 9 min), and release 1.0 is
+  marked at commit 1ba56e4.
 - The lane on its current layout: `SIGNOFF PASS eom_lane`,
   28 passed, with `--record` (`eom_lane-signoff-12`, the
   same figures as `eom_lane-signoff-10` and `-11`, `runs/eom_lane-signoff-whole.rst`):
@@ -86,20 +95,20 @@ Closed:
 
 Open:
 
-- Release 1.0 is not marked yet: the clean `make signoff` and the lane's
-  release run have passed (`runs/release.rst`), but the top's run with the
-  release bars (`signoff run signoff/elara_eom.toml --release`, about three
-  hours) has not been made.
 - Open rows of `signoff/pending` are the placed stage's own (hold and
   setup with ideal clocks, check_setup's unclocked and unconstrained
   lists), each met or explained at the final layout.
 - The bench's twelve runs took 108 s in all in the top's sign-off run
-  (`elara_eom-signoff-whole-7`; 122 s in `elara_eom-signoff-whole-5`),
-  over the 40 s that the command names as the point where gate-level
-  simulation and mutants become slow.
+  (`elara_eom-signoff-whole-7` and `elara_eom-release-1`; 122 s in
+  `elara_eom-signoff-whole-5`), over the 40 s that the command names as
+  the point where gate-level simulation and mutants become slow.
+- CI takes 45 to 51 minutes (2,686 s on commit 433388b, 3,031 s on
+  1ba56e4), over the 30 minutes aimed at; the layout track, which builds
+  both levels to GDS at full size one after the other, sets its length.
 
 The figures name their runs in `runs/`. They all come from the clean
-`make signoff` on commit 6a68adf: the lane's from `eom_lane-signoff-12`
+`make signoff` on commit 6a68adf (whose design files release 1.0, commit
+1ba56e4, holds unchanged), and the release runs gave the same figures: the lane's from `eom_lane-signoff-12`
 (layout `eom_lane-eco-5`), the top's from `elara_eom-signoff-whole-7`
 (layout `elara_eom-eco-9`), and the own measurements and flat timing from
 the same run's own checks.
@@ -144,7 +153,7 @@ OpenROAD draw the pictures, and Verilator runs the bench under `signoff`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, in two tracks side by side: the function checks (bench, coverage and the top's mutants), the RTL reset simulation and the acceptance run; and the lane to GDS and views, the top through routing and the ECO on them at full size, the early sign-off, the layout, flow and measurement checks on the placed and final layouts, equivalence of the final netlists, and the bad inputs that must fail. It ends with a line `N passed, N failed`. CI passed on commit 433388b in 2,686 s (45 minutes), over the 30 minutes aimed at: the layout track builds both levels to GDS one after the other at full size (the lane's flow about 10 minutes, the top's about 35), which the function track does not shorten. |
+| `make ci` | The test command, in two tracks side by side: the function checks (bench, coverage and the top's mutants), the RTL reset simulation and the acceptance run; and the lane to GDS and views, the top through routing and the ECO on them at full size, the early sign-off, the layout, flow and measurement checks on the placed and final layouts, equivalence of the final netlists, and the bad inputs that must fail. It ends with a line `N passed, N failed`. CI passed on commit 433388b in 2,686 s (45 minutes) and on commit 1ba56e4 in 3,031 s (51 minutes), over the 30 minutes aimed at: the layout track builds both levels to GDS one after the other at full size (the lane's flow about 10 minutes, the top's about 35), which the function track does not shorten. |
 | `make signoff` | Both levels to GDS, the sign-off command whole on the lane and then the top, the scan shift and reset simulations of the final netlists, the own measurements and flat timing (`SIGNOFF_FLAGS=--record` records the figures). From a clean checkout it took 4 h 11 min with `THREADS=14 SIGNOFF_CORES=14` on 15 cores (`runs/release.rst`). |
 | `make measure-eom_lane`, `make measure-elara_eom`, `make flat-timing` | The own measurements of clock trees, Gray pointers, utilization, channels, SLVT share, summed IR drop and flat timing, from each level's sign-off outputs (`MEASURE_FROM=placed` or a later stage reads the flow's own). |
 | `make handoff`, `make check-handoff` | The hand-off views of both levels in `build/handoff/LEVEL/` (GDS, LEF, Liberty at three corners, netlist, SPEF per corner, SDC per mode) from the final databases, and their read-back; see [doc/integration.rst](doc/integration.rst). |
