@@ -555,6 +555,15 @@ compares each of the 120 contours with the voltage at which the exact
 Gaussian tails, weighted the same way, meet the target. The tolerance is 2
 quarter codes (half a code). The largest error seen is 0.38 codes, mostly at
 1e-15, where the fit is extrapolated from tails that reach about Q = 5.3.
+
+At the built ``N_BINS`` of 32 the accuracy holds for sigma from 3.5 to 8
+codes. A run of the model at that size, with the five self-test eye shapes
+and sigma from 2.5 to 8 codes in steps of 0.5, kept every contour within
+0.44 codes from sigma 3.5 up. Below that the tails are too short for the
+fit: at sigma 2.5 every shape sets ``FIT_FAIL``, with contour errors up to
+175 codes, and at sigma 3.0 four of the five do. The contours of a row with
+``FIT_FAIL`` leave out the failed patterns and are not reliable.
+
 ``--offset 1.0`` shifts the synthetic eyes by one code against the closed
 form, and all 120 comparisons then fail.
 

@@ -64,7 +64,8 @@ The DSP of each lane must meet these conditions at the pins of the block:
   for all eight lanes. The testbench covers first tags up to 8 words apart
   between lanes, with the lanes spread from -100 to +100 ppm.
 - ``phase<i>_code`` holds the commanded phase, and ``phase<i>_load`` is high
-  for one ``rx_clk<i>`` cycle when it changes. The applied tag is the tag
+  for one ``rx_clk<i>`` cycle with each command, also when the code is
+  unchanged. The applied tag is the tag
   of the word on the monitor port at the edge that launches
   ``phase<i>_load``. After a reset ``phase<i>_code`` returns to 0 with no
   pulse, and a lane can see two pulses for one phase when the deskew

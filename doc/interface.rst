@@ -77,8 +77,9 @@ sampled on the rising edge of the clock given in the table.
    * - ``phase<i>_code[4:0]``, ``phase<i>_load``
      - out
      - rx_clk<i>
-     - Monitor phase command. ``phase<i>_code`` holds the commanded phase;
-       ``phase<i>_load`` is high for one rx_clk cycle when it changes.
+     - Monitor phase command. ``phase<i>_code`` holds the commanded phase.
+       ``phase<i>_load`` is high for one rx_clk cycle with each command,
+       also when the code is unchanged.
    * - ``scan_clk``, ``scan_mode``, ``scan_en``
      - in
      -
@@ -120,6 +121,10 @@ equal). For each phase the monitor:
    bank, and
 4. fits each pattern's tails and writes one result row per enabled lane at
    address ``phase * 8 + lane``.
+
+A phase whose command finds ``LANE_ENABLE`` at 0 is skipped, with no
+command, no row and no bank hand-over, so ``STATUS.FIT_BANK`` does not
+change and ``STATUS.HELD`` does not set.
 
 Histogram accumulation of one phase overlaps the fit of the previous one.
 If the fit is slower than a dwell, the next dwell waits; no hit is dropped.
@@ -188,15 +193,18 @@ returns zero.
      - RW
      - 0
      - bit 0 ``START``: write 1 to start a sweep; ignored while
-       ``STATUS.BUSY``; reads 0. bit 1 ``ABORT``: write 1 to end the running
+       ``STATUS.BUSY``; leaves ``STATUS.DONE`` as it is (set until written
+       1); reads 0. bit 1 ``ABORT``: write 1 to end the running
        sweep after the current phase; the current windows end at once, with
-       the stopped flag, and their rows are written; reads 0. bit 2
+       the stopped flag, and their rows are written; before the phase's
+       windows are armed it ends the sweep with no row for that phase,
+       although the lanes have seen ``phase<i>_load``; reads 0. bit 2
        ``HOLD``: while set, a finished bank waits before the fit, so that
        you can read its raw histograms.
    * - 0x0008
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x20
      - bit 0 ``BUSY`` (RO) a sweep is running. bit 1 ``DONE`` (W1C) a sweep
        has ended. bit 2 ``FAULT`` (W1C) some lane flag was set. bit 3
        ``CLEARING`` (RO) the banks are being zeroed after a core reset.
@@ -238,7 +246,10 @@ returns zero.
      - 1024
      - bits 15:0, core cycles without a slot, or without a phase tag after a
        phase command, after which a lane is given up for the phase. 0
-       disables the time-out.
+       disables the time-out. Use 0 or at least 64. A phase answer takes up
+       to about 20 core cycles and slots come one or two core cycles apart,
+       so a smaller value gives up lanes that answer in time (below about
+       16 every lane in the deskew), and 1 ends windows between slots.
    * - 0x0024 + 4k
      - ``BER_TARGET<k>``
      - RW
@@ -251,7 +262,7 @@ returns zero.
      - 0
      - bits 5:0 the lane flags (as in the result row) seen in any of lane
        i's windows since they were last cleared (W1C). bit 8 (RO) lane i's
-       rx side is in reset now.
+       rx side is in reset now, 0 while the lane is disabled.
    * - 0x0060
      - ``HIST_BANK``
      - RW
@@ -318,10 +329,14 @@ An APB read of a result row while the fusion writes it
 
 An APB write during a dwell
   ``PHASE_RANGE``, ``DWELL_WORDS``, ``SETTLE_WORDS``, ``TIMEOUT`` and
-  ``BER_TARGET<k>`` are copied at ``START`` and ``LANE_ENABLE`` at each
-  phase command, so a write during a dwell acts at the next sweep or the
-  next phase. ``HOLD`` acts at the next bank hand-over. ``IRQ_ENABLE`` and
-  the W1C bits act at once.
+  ``BER_TARGET<k>`` are copied when the sweep starts and ``LANE_ENABLE`` at
+  each phase command, so a write during a dwell acts at the next sweep or
+  the next phase. ``HOLD`` acts at the next bank hand-over. ``IRQ_ENABLE``
+  and the W1C bits act at once.
+
+A W1C and the event that sets the same flag
+  A W1C of ``STATUS.DONE``, ``STATUS.FAULT`` or a ``LANE_FLAGS<i>`` bit in
+  the cycle in which that flag sets leaves the flag set.
 
 A phase command during a flush
   The top sends the next phase command only after the banks have swapped,
@@ -333,7 +348,9 @@ A phase command during a flush
   drained.
 
 START while the banks are cleared after a core reset
-  The sweep waits until the clear has ended.
+  The sweep waits until the clear has ended and copies its settings then,
+  so a write made between ``START`` and the end of the clear is taken by
+  that sweep.
 
 Two APB transfers
   They complete in order, one at a time, each applied exactly once. A

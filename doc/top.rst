@@ -69,8 +69,8 @@ Writing ``CTRL.START`` copies ``PHASE_RANGE``, ``DWELL_WORDS``,
 ``SETTLE_WORDS``, ``TIMEOUT`` and the four ``BER_TARGET`` registers into the
 dwell controller and sets ``STATUS.BUSY``. ``DWELL_WORDS`` is clamped as it
 is copied (0 becomes 1, values above 2^28 become 2^28). If the banks are
-still being cleared after a core reset, the sweep starts when the clear
-ends. Each phase then goes through the steps below.
+still being cleared after a core reset, the sweep starts and the settings
+are copied when the clear ends. Each phase then goes through the steps below.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +376,9 @@ the crossing. ``apb_prdata``, ``apb_pready`` and
 ``apb_pslverr`` are registers, so no path leads from an APB input to an APB
 output. An access phase that has no transfer behind it, because its setup
 phase came while the completer was still held in reset, ends with
-``apb_pslverr`` in its first cycle.
+``apb_pslverr`` and zero data in its second cycle. This holds for every
+access whose setup phase comes in the four APB cycles in which the
+synchronized APB reset still holds the completer.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +389,8 @@ phase came while the completer was still held in reset, ends with
    * - unlisted address, write to a read-only register or window,
        histogram row at or above ``ROWS``, or core side in reset
      - 1, with ``apb_pslverr``
+   * - setup phase while the completer is still held in reset
+     - 2, with ``apb_pslverr``
    * - register, or word 1 and up of a window
      - 5 (6 if the clocks line up badly)
    * - word 0 of a window
