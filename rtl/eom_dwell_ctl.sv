@@ -95,6 +95,7 @@ module eom_dwell_ctl
   logic [N_LANES-1:0]              lane_set;
   logic [N_LANES-1:0]              reported;
   logic [N_LANES-1:0]              given_up;
+  logic                            timeout_given_up;
   logic                            second_command;
   logic [N_LANES*TAG_W-1:0]        tags;
   logic [TIMEOUT_W-1:0]            wait_count;
@@ -155,7 +156,8 @@ module eom_dwell_ctl
   assign timed_out = (ctl_timeout != '0) & (wait_count >= ctl_timeout);
   assign scan_tag = tags[TAG_W*scan_lane +: TAG_W];
   assign tag_ahead = scan_tag - latest_tag;
-  assign busy = (state != IDLE) | start_pending;
+  // Hold BUSY through the done pulse, which sets STATUS.DONE on the next edge.
+  assign busy = (state != IDLE) | start_pending | done;
 
   // start and abort requests
   always_ff @(posedge clk) begin
@@ -224,6 +226,7 @@ module eom_dwell_ctl
         PHASE: begin
           lane_set <= lane_enable;
           given_up <= '0;
+          timeout_given_up <= 1'b0;
           second_command <= 1'b0;
           wait_count <= '0;
           if (abort_pending) begin
@@ -280,9 +283,12 @@ module eom_dwell_ctl
               given_up[lane] <= 1'b1;
             end
           end
+          if (timed_out & ((giving_up & ~given_up) != '0)) begin
+            timeout_given_up <= 1'b1;
+          end
           if (abort_pending) begin
             state <= FINISH;
-          end else if (((lane_set & ~(reported | given_up)) == '0) & timed_out & ~second_command) begin
+          end else if (((lane_set & ~(reported | given_up)) == '0) & timeout_given_up & ~second_command) begin
             second_command <= 1'b1;
             state <= COMMAND;
           end else if ((lane_set & ~(reported | given_up)) == '0) begin
