@@ -65,9 +65,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Memories have a typical view only, so they take a 10% derate.
+# Their setup and hold checks are margins, so both grow by 10%: the late
+# derate scales the setup checks and the early one the hold checks.
 set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
+set_timing_derate -early -cell_check 1.10 $memories
+set_timing_derate -late -cell_check 1.10 $memories
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
