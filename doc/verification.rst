@@ -221,7 +221,13 @@ at any ratio. The ``crossing`` run and the APB parts of ``resets`` and
        runs, the lane applies the old command and then the newest, and the
        start tag counts from the newest answer. ``CTRL.ABORT`` in mid-dwell
        with ``DWELL_WORDS`` above 2^28. The other lanes' rows must equal
-       the model.
+       the model. Then one-phase sweeps of a lane from 0 to 4 and one from
+       5 to 7 with ``TIMEOUT`` stepped from 8 to 30, twice each, and eight
+       times each across the values where answers and give-ups were both
+       seen, counting ``phase<i>_load``. Neither lane may get more than two
+       pulses, both never two, the missed-start flags must agree, both
+       lanes must be given up at 8, and from 26 each gets one pulse and no
+       flag.
      - R8, review case 1 (a)
    * - ``+test=fit +seed=8``
      - Lane 0 and then lane 7 end their windows last (-100 ppm against +100
@@ -242,7 +248,10 @@ at any ratio. The ``crossing`` run and the APB parts of ``resets`` and
        busy. The result rows of an eight-lane sweep read while the fusion
        writes them, with a ``ROW_VALID`` probe after each word: every read's
        eight words come from one sweep, and the reads are timed so that the
-       writes fall in each gap between words.
+       writes fall in each gap between words. Then 24 one-phase sweeps on
+       one or two lanes (plain, aborted and with an rx reset, eight each),
+       ``STATUS`` read back to back from ``START`` until ``DONE``: every
+       read must show ``BUSY`` or ``DONE``.
      - R9, R14
    * - ``+test=banks +seed=10``
      - Two phases in a row of lanes 1 and 6 with ``HOLD``, 2,048 slots
@@ -383,16 +392,16 @@ after reset in any of them.
      - 8.8 to 9.1 s
      - pass
    * - ``errors``
-     - 59 us
-     - 10.8 to 12.9 s
+     - 85 us
+     - 15.2 s
      - pass
    * - ``fit``
      - 41 us
      - 8.0 to 9.8 s
      - pass
    * - ``apb``
-     - 29 us
-     - 5.3 to 6.6 s
+     - 118 us
+     - 14.3 s
      - pass, the fusion writes fell in 6 of the 7 gaps
    * - ``banks``
      - 32 us
@@ -411,7 +420,9 @@ after reset in any of them.
      - 6.1 to 6.3 s
      - pass
 
-The eleven runs took 90 to 98 s together in the last measurements, on a
+The ``errors`` and ``apb`` times were taken with their deskew and
+``STATUS`` checks, on four threads with two runs at a time, where the
+twelve runs took about 83 s together. The eleven runs took 90 to 98 s together in earlier measurements, on a
 machine shared with other work (load about 10). With the ``lane`` run the
 twelve took 119 s in the sign-off bench check, at a load of about 17 on 15
 cores, where ``lane`` took 6.2 s and ``arm`` 4.0 s. The ``lane`` time above
@@ -650,4 +661,16 @@ Not covered
   of its upper bits.
 * The rx reset trials and the all-resets case are checked through result
   rows and one held bank, not through every bin of every trial.
+* The gap between ``BUSY`` and ``DONE`` lasts one core cycle, and a
+  ``STATUS`` read samples one cycle in about nine at the bench's fast APB
+  period, so each sweep of the ``apb`` run finds it with a chance of about
+  one in ten. With seed 9 the 24 sweeps found it once in the controller
+  that had the gap (sweep 20, with an rx reset), and in a trial of an
+  earlier form of the check seed 2 did not find it. The check is therefore a likely catch, not a sure one.
+* The deskew's repeat shows only where ``TIMEOUT`` is one cycle past the
+  last answer, which the clock phases move by three or four cycles from
+  sweep to sweep. The ``errors`` run finds that edge by stepping and runs
+  it again. Whether a lane was given up is seen only through its pulse
+  count and the missed-start flag, and each of these sweeps is cut by a
+  core reset after the deskew, so their windows and rows are not checked.
 * Gate-level runs were not run.

@@ -1349,7 +1349,8 @@ package eom_tb_bench;
       end
     endtask
 
-    // Missed start, tag slip, overflow, a lane without slots, and abort.
+    // Missed start, tag slip, overflow, a lane without slots, abort, and
+    // TIMEOUT stepped across the phase answers.
     static task test_errors();
       logic [31:0] status;
       int loads;
@@ -1496,6 +1497,8 @@ package eom_tb_bench;
           reg_write(REG_CTRL, 32'b1 << CTRL_ABORT);
         end
       join
+
+      errors_deskew_timeouts();
     endtask
 
     // Result rows against the reference, flush ends, other BER targets, and
@@ -1900,8 +1903,8 @@ package eom_tb_bench;
     localparam logic [15:0] UNLISTED [12] = '{16'h0034, 16'h0038, 16'h003C, 16'h0064, 16'h0068, 16'h007C,
                                                16'h00A0, 16'h00FC, 16'h0100, 16'h1FFC, 16'h4000, 16'h7FFC};
 
-    // Registers, errors, back-to-back transfers and reads of result rows that
-    // the fusion writes meanwhile.
+    // Registers, errors, back-to-back transfers, reads of result rows that
+    // the fusion writes meanwhile, and STATUS polled through sweeps.
     static task test_apb();
       logic [31:0] values [8];
       logic [31:0] rdata;
@@ -2004,6 +2007,7 @@ package eom_tb_bench;
       sweep_settle = 64;
 
       apb_result_read_gaps();
+      apb_status_polls();
     endtask
 
     static task apb_write_read(input logic [15:0] address, input logic [31:0] data, input logic [31:0] expected_value);
@@ -2096,6 +2100,289 @@ package eom_tb_bench;
       for (int w = 0; w < 7; w++) count += covered[w];
       progress($sformatf("the fusion writes fell after words (bit mask) 0x%02h, %0d of the 7 gaps between words", covered, count));
       if (count < 5) report_error("the fusion writes fell in fewer than 5 of the 7 gaps between words");
+    endtask
+
+    // STATUS read back to back from START until it shows DONE, in plain,
+    // aborted and rx-reset sweeps of one phase on one or two lanes. Every
+    // read must show BUSY or DONE, since BUSY may clear only as DONE sets.
+    // A read samples STATUS in one core cycle, about every 9 core cycles at
+    // the fast APB period and every 47 at 5 ns, so a gap of one cycle is hit
+    // by about one sweep in ten at the fast period. The sweeps therefore run
+    // at the fast period, many of them, with the lanes, rx offsets, dwell,
+    // idle cycles before START and the point of the abort or rx reset drawn
+    // from the seed. Each sweep ends with a phase of no lane, so that the fit runs
+    // with the lanes' clocks stopped.
+    localparam int STATUS_SWEEPS = 24;
+    localparam int STATUS_READ_LIMIT = 5000;
+
+    static int status_reads;
+    static int status_gaps;
+
+    static function string status_kind(input int kind);
+      return kind == 0 ? "plain" : kind == 1 ? "aborted" : "rx reset";
+    endfunction
+
+    static task apb_status_polls();
+      int lane;
+      int other;
+      logic [7:0] lanes;
+      progress("STATUS polled back to back through sweeps");
+      for (int i = 0; i < N_LANES; i++) set_rx_ppm(i, real'($urandom_range(200, 0)) - 100.0);
+      sweep_settle = 16;
+      sweep_timeout = 1024;
+      status_gaps = 0;
+      reg_write(REG_LANE_ENABLE, 32'h0);
+      for (int sweep = 0; sweep < STATUS_SWEEPS; sweep++) begin
+        lane = $urandom_range(N_LANES - 1, 0);
+        other = (lane + $urandom_range(N_LANES - 1, 1)) % N_LANES;
+        lanes = (8'h01 << lane) | ($urandom_range(3, 0) == 0 ? 8'h01 << other : 8'h00);
+        status_sweep(sweep, sweep % 3, lanes, $urandom_range(200, 100));
+      end
+      progress($sformatf("%0d sweeps, %0d STATUS reads with neither BUSY nor DONE", STATUS_SWEEPS, status_gaps));
+      for (int i = 0; i < N_LANES; i++) set_rx_ppm(i, 0.0);
+      sweep_settle = 64;
+    endtask
+
+    static task status_sweep(input int sweep, input int kind, input logic [7:0] lanes, input int dwell);
+      logic [31:0] status;
+      logic [31:0] rdata;
+      logic error;
+      bit completed;
+      bit done;
+      bit lanes_left;
+      int phase;
+      int idle_cycles;
+      int abort_after;
+      int reset_lane;
+      int first_loads [N_LANES];
+      realtime reset_delay;
+      phase = sweep % 31;
+      idle_cycles = $urandom_range(15, 0);
+      abort_after = $urandom_range(60, 1);
+      reset_delay = real'($urandom_range(200, 0));
+      do reset_lane = $urandom_range(N_LANES - 1, 0); while (!lanes[reset_lane]);
+
+      // Program the sweep
+      reg_expect(REG_STATUS, 32'h0, 32'h3);
+      reg_write(REG_PHASE_RANGE, 32'((((phase + 1) % 32) << 8) | phase));
+      reg_write(REG_DWELL_WORDS, 32'(dwell));
+      reg_write(REG_SETTLE_WORDS, 32'(sweep_settle));
+      reg_write(REG_TIMEOUT, 32'(sweep_timeout));
+      reg_write(REG_LANE_ENABLE, 32'(lanes));
+      for (int lane = 0; lane < N_LANES; lane++) first_loads[lane] = load_count[lane];
+      #(real'(idle_cycles) * apb_period);
+
+      // Start, then poll until DONE
+      status_reads = 0;
+      done = 1'b0;
+      lanes_left = 1'b0;
+      fork
+        begin
+          apb_lock();
+          apb_call(1'b1, REG_CTRL, 32'b1 << CTRL_START, rdata, error, completed);
+          if (!completed || error !== 1'b0) report_error($sformatf("sweep %0d: START write refused", sweep));
+          while (!done && status_reads < STATUS_READ_LIMIT) begin
+            if (kind == 1 && status_reads == abort_after) begin
+              apb_call(1'b1, REG_CTRL, 32'b1 << CTRL_ABORT, rdata, error, completed, 1'b1);
+              if (!completed || error !== 1'b0) report_error($sformatf("sweep %0d: ABORT write refused", sweep));
+            end
+
+            // Leave the next phase with no lane once the set has taken this one
+            if (!lanes_left && commanded(lanes, first_loads)) begin
+              apb_call(1'b1, REG_LANE_ENABLE, 32'h0, rdata, error, completed, 1'b1);
+              if (!completed || error !== 1'b0) report_error($sformatf("sweep %0d: LANE_ENABLE write refused", sweep));
+              lanes_left = 1'b1;
+            end
+
+            apb_call(1'b0, REG_STATUS, 32'h0, status, error, completed, 1'b1);
+            status_reads++;
+            if (!completed || error !== 1'b0) begin
+              report_error($sformatf("sweep %0d: STATUS read %0d: completed %0d, pslverr %b", sweep, status_reads, completed, error));
+            end else if (status[STATUS_DONE] === 1'b1) begin
+              done = 1'b1;
+            end else if (status[STATUS_BUSY] !== 1'b1) begin
+              status_gaps++;
+              report_error($sformatf("%s sweep %0d: STATUS read %0d after START is 0x%08h, neither BUSY nor DONE", status_kind(kind),
+                                     sweep, status_reads, status));
+            end
+          end
+          apb_unlock();
+          if (!done) report_error($sformatf("sweep %0d: no DONE in %0d STATUS reads", sweep, status_reads));
+        end
+        if (kind == 2) begin
+          while (load_count[reset_lane] == first_loads[reset_lane] && !done) #(1.0);
+          #(reset_delay);
+          pulse_rx_reset(reset_lane);
+        end
+      join
+
+      // Clear DONE, FAULT and the lane flags
+      reg_write(REG_STATUS, (32'b1 << STATUS_DONE) | (32'b1 << STATUS_FAULT));
+      reg_write(REG_LANE_ENABLE, 32'h0);
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        if (lanes[lane]) reg_write(REG_LANE_FLAGS + 16'(4 * lane), 32'h3F);
+      end
+      progress($sformatf("%s sweep %0d: phase %0d, lanes 0x%02h, dwell %0d, %0d idle APB cycles before START%s: %0d STATUS reads to DONE",
+                         status_kind(kind), sweep, phase, lanes, dwell, idle_cycles,
+                         kind == 1 ? $sformatf(", ABORT after read %0d", abort_after) :
+                         kind == 2 ? $sformatf(", lane %0d rx reset %0.0f ns after its phase_load", reset_lane, reset_delay) : "",
+                         status_reads));
+    endtask
+
+    static function bit commanded(input logic [7:0] lanes, input int first_loads [N_LANES]);
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        if (lanes[lane] && load_count[lane] == first_loads[lane]) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Phase commands against TIMEOUT, on a near lane and a far lane whose
+    // signals pass the extra register stage, in one-phase sweeps. TIMEOUT
+    // steps from 8 to 30 core cycles, twice, and then the values where the
+    // lanes were seen both to answer and to be given up run again, since the
+    // clock phases move each answer by a few cycles from sweep to sweep. The
+    // phase<i>_load pulses of each lane are counted 150 ns after both first
+    // pulses, by when any second command and any missed-start window end are
+    // over (the deskew lasts at most two TIMEOUTs and two answers, about
+    // 50 ns), and LANE_FLAGS is read then. A core reset then cuts the sweep,
+    // whose fit would take most of the run.
+    //
+    // A second command goes only after a give-up by the time-out, and only to
+    // the lanes not given up, so with two lanes it never reaches both: two
+    // pulses on each lane fail at any TIMEOUT. A lane given up is still armed,
+    // and with every lane given up the start tag is SETTLE_WORDS, which the
+    // tags are kept far past so that both windows end at once with the
+    // missed-start flag; the flag must therefore agree on the two lanes. An
+    // answer crosses three synchronizer stages each way, more than 8 core
+    // cycles, so at TIMEOUT 8 both lanes are given up. It takes at most 6
+    // rx_clk and 6 core_clk cycles plus the controller's and the far lane's
+    // register stages, about 20 core cycles, so from TIMEOUT 26 on neither is
+    // given up: one pulse each and no flag. Between the two any outcome but
+    // the above is allowed.
+    localparam int DESKEW_FIRST_TIMEOUT = 8;
+    localparam int DESKEW_LAST_TIMEOUT = 30;
+    localparam int DESKEW_ANSWERED_TIMEOUT = 26;
+    localparam int DESKEW_STEP_TRIALS = 2;
+    localparam int DESKEW_EDGE_TRIALS = 8;
+    localparam real DESKEW_QUIET_NS = 150.0;
+    localparam logic [15:0] DESKEW_TAG = 16'h4000;
+
+    static int deskew_pair [2];
+    static int deskew_answered_lowest;
+    static int deskew_given_up_highest;
+    static int deskew_outcomes [4];
+
+    static task errors_deskew_timeouts();
+      int first;
+      int last;
+      progress("TIMEOUT stepped across the phase answers");
+      deskew_pair[0] = $urandom_range(4, 0);
+      deskew_pair[1] = $urandom_range(7, 5);
+      foreach (deskew_pair[i]) begin
+        set_rx_ppm(deskew_pair[i], real'($urandom_range(200, 0)) - 100.0);
+        progress($sformatf("lane %0d: rx period %0.6f ns", deskew_pair[i], rx_period[deskew_pair[i]]));
+      end
+      reg_write(REG_LANE_ENABLE, 32'h0);
+      deskew_answered_lowest = DESKEW_LAST_TIMEOUT + 1;
+      deskew_given_up_highest = DESKEW_FIRST_TIMEOUT - 1;
+
+      for (int timeout = DESKEW_FIRST_TIMEOUT; timeout <= DESKEW_LAST_TIMEOUT; timeout++) begin
+        deskew_timeout(timeout, DESKEW_STEP_TRIALS);
+      end
+
+      // Run the edge between answers and give-ups again
+      first = deskew_answered_lowest - 1 < DESKEW_FIRST_TIMEOUT ? DESKEW_FIRST_TIMEOUT : deskew_answered_lowest - 1;
+      last = deskew_given_up_highest + 1 > DESKEW_LAST_TIMEOUT ? DESKEW_LAST_TIMEOUT : deskew_given_up_highest + 1;
+      progress($sformatf("both lanes answered from TIMEOUT %0d, a lane was given up up to %0d: TIMEOUT %0d to %0d again",
+                         deskew_answered_lowest, deskew_given_up_highest, first, last));
+      if (first > last) report_error("the step found no TIMEOUT between give-ups and answers");
+      for (int timeout = first; timeout <= last; timeout++) begin
+        deskew_timeout(timeout, DESKEW_EDGE_TRIALS);
+      end
+      foreach (deskew_pair[i]) set_rx_ppm(deskew_pair[i], 0.0);
+    endtask
+
+    // Run trials sweeps at one TIMEOUT and report their outcomes.
+    static task deskew_timeout(input int timeout, input int trials);
+      int outcome;
+      for (int k = 0; k < 4; k++) deskew_outcomes[k] = 0;
+      for (int trial = 0; trial < trials; trial++) begin
+        deskew_trial(timeout, (3 * timeout + trial) % 32, outcome);
+        deskew_outcomes[outcome]++;
+        if (outcome == 0 && timeout < deskew_answered_lowest) deskew_answered_lowest = timeout;
+        if ((outcome == 1 || outcome == 2) && timeout > deskew_given_up_highest) deskew_given_up_highest = timeout;
+      end
+      progress($sformatf("TIMEOUT %0d, lanes %0d and %0d, %0d sweeps: both answered %0d, one lane given up %0d, both given up %0d, not allowed %0d",
+                         timeout, deskew_pair[0], deskew_pair[1], trials, deskew_outcomes[0], deskew_outcomes[1], deskew_outcomes[2],
+                         deskew_outcomes[3]));
+    endtask
+
+    static task deskew_trial(input int timeout, input int phase, output int outcome);
+      int first_loads [2];
+      int pulses [2];
+      logic [31:0] flags [2];
+      logic [31:0] rdata;
+      logic error;
+      bit completed;
+      realtime give_up;
+      foreach (deskew_pair[i]) begin
+        tag_shift[deskew_pair[i]] += DESKEW_TAG + 16'(deskew_pair[i] % 3) - tag_of(deskew_pair[i], lane_slot[deskew_pair[i]]);
+        first_loads[i] = load_count[deskew_pair[i]];
+      end
+      #(real'($urandom_range(2000, 0)) / 100.0);
+
+      // Start one phase
+      reg_write(REG_PHASE_RANGE, 32'((phase << 8) | phase));
+      reg_write(REG_DWELL_WORDS, 32'd100);
+      reg_write(REG_SETTLE_WORDS, 32'd64);
+      reg_write(REG_TIMEOUT, 32'(timeout));
+      reg_write(REG_LANE_ENABLE, 32'((8'h01 << deskew_pair[0]) | (8'h01 << deskew_pair[1])));
+      reg_write(REG_CTRL, 32'b1 << CTRL_START);
+
+      // Wait for both first commands, then for any second one
+      give_up = $realtime + 2000.0;
+      while ((load_count[deskew_pair[0]] == first_loads[0] || load_count[deskew_pair[1]] == first_loads[1]) && $realtime < give_up) #(1.0);
+      #(DESKEW_QUIET_NS);
+
+      // Count pulses and read the flags
+      foreach (deskew_pair[i]) begin
+        pulses[i] = load_count[deskew_pair[i]] - first_loads[i];
+        reg_read(REG_LANE_FLAGS + 16'(4 * deskew_pair[i]), flags[i]);
+      end
+
+      // Cut the sweep, and stop the lanes' clocks before the bank clear ends
+      pulse_core_reset();
+      for (int attempt = 0; attempt < 40; attempt++) begin
+        apb_access(1'b1, REG_LANE_ENABLE, 32'h0, rdata, error, completed);
+        if (completed && error === 1'b0) break;
+      end
+      wait_ready();
+
+      // Judge the outcome
+      if (pulses[0] == 1 && pulses[1] == 1) outcome = flags[0][0] ? 2 : 0;
+      else if (pulses[0] + pulses[1] == 3) outcome = 1;
+      else outcome = 3;
+      foreach (deskew_pair[i]) begin
+        if (pulses[i] < 1 || pulses[i] > 2) begin
+          report_error($sformatf("TIMEOUT %0d: lane %0d took %0d phase commands", timeout, deskew_pair[i], pulses[i]));
+        end
+      end
+      if (pulses[0] == 2 && pulses[1] == 2) begin
+        report_error($sformatf("TIMEOUT %0d: lanes %0d and %0d both commanded twice, though a second command needs one given up",
+                               timeout, deskew_pair[0], deskew_pair[1]));
+      end
+      if (flags[0][0] !== flags[1][0]) begin
+        report_error($sformatf("TIMEOUT %0d: LANE_FLAGS 0x%03h and 0x%03h, the missed-start flag on one lane only", timeout, flags[0],
+                               flags[1]));
+      end
+      if (timeout == DESKEW_FIRST_TIMEOUT && outcome != 2) begin
+        report_error($sformatf("TIMEOUT %0d: %0d and %0d pulses, LANE_FLAGS 0x%03h and 0x%03h, though both lanes must be given up",
+                               timeout, pulses[0], pulses[1], flags[0], flags[1]));
+      end
+      if (timeout >= DESKEW_ANSWERED_TIMEOUT && !(outcome == 0 && flags[0][5:0] == 0 && flags[1][5:0] == 0)) begin
+        report_error($sformatf("TIMEOUT %0d: %0d and %0d pulses, LANE_FLAGS 0x%03h and 0x%03h, though both lanes answer well within it",
+                               timeout, pulses[0], pulses[1], flags[0], flags[1]));
+      end
     endtask
 
     // Run the test that the plusargs name.
