@@ -135,7 +135,8 @@ model or flow run that covers it; :doc:`verification` describes the runs.
        measurement on the sign-off outputs of ``elara_eom-signoff-whole-5``
        587.8 ps with 62.5 ps of skew; on those of
        ``elara_eom-signoff-whole-7`` (layout ``elara_eom-eco-9``) 588.4 ps
-       with 62.5 ps.
+       with 62.5 ps, and on those of ``elara_eom-signoff-whole-8`` (layout
+       ``elara_eom-eco-10``) 578.2 ps with 84.4 ps.
    * - R13
      - The top must carry every lane's current to the lane pins on M6 and
        M7, and a top fed at every strap shows no drop.
@@ -148,7 +149,7 @@ model or flow run that covers it; :doc:`verification` describes the runs.
        own feed points in ``elara_eom-signoff-whole-2`` with the lane's
        power of its whole run. With the lane's power over the dwell (20.89
        mW), 2.07% in ``elara_eom-signoff-whole-5`` and 2.066% in
-       ``elara_eom-signoff-whole-7``, and summed over the levels 2.392%
+       ``elara_eom-signoff-whole-7`` and ``-8``, and summed over the levels 2.392%
        (VDD) and 2.172% (VSS) against 3% (``make measure-elara_eom``, on
        both runs' outputs).
    * - R14

@@ -268,7 +268,7 @@ in which all lanes count four hits a word and APB runs at 5 ns.
      - Source
    * - One lane, ``eom_lane``
      - 20.89 mW
-     - sign-off run ``eom_lane-signoff-12`` of the lane (the same figure
+     - sign-off run ``eom_lane-signoff-13`` of the lane (the same figure
        since ``eom_lane-signoff-10``)
    * - Each active fakeram_256x128
      - 3 mW
@@ -277,10 +277,9 @@ in which all lanes count four hits a word and APB runs at 5 ns.
      - 5 mW
      - estimate of the specification, used for the grid
    * - Whole block, ``elara_eom``
-     - 310.8 mW, of which 286.8 mW in the lanes and memories
-     - whole sign-off run ``elara_eom-signoff-whole-7`` of the top, with
-       each lane at 20.89 mW, see ``runs/elara_eom-signoff-whole.rst``
-       (the same total as ``elara_eom-signoff-whole-5``)
+     - 311.0 mW, of which 286.8 mW in the lanes and memories
+     - whole sign-off run ``elara_eom-signoff-whole-8`` of the top, with
+       each lane at 20.89 mW, see ``runs/elara_eom-dwell-control.rst``
 
 The memories have a typical Liberty view only, so any figure that
 includes them is an estimate.
@@ -298,15 +297,15 @@ the chip's layers above M7 is not included.
      - Result
    * - Lane
      - 0.5%
-     - 0.33% of VDD (``eom_lane-signoff-12``)
+     - 0.33% of VDD (``eom_lane-signoff-13``)
    * - Top
      - 2.5%
      - 2.066% of VDD and 1.848% of VSS at the top's feed points
-       (``elara_eom-signoff-whole-7``)
+       (``elara_eom-signoff-whole-8``)
    * - Both, summed at the lanes
      - 3%
      - 2.392% of VDD and 2.172% of VSS (``make measure-elara_eom`` on the
-       sign-off outputs of ``elara_eom-signoff-whole-7``)
+       sign-off outputs of ``elara_eom-signoff-whole-8``)
 
 The result of the top holds only for the feed points that its sign-off
 assumes. The chip grid lands on the M7 straps under the bumps of a 40 um
@@ -425,13 +424,20 @@ fail.
 What is not signed off
 ----------------------
 
-Both levels are signed off on one commit from a clean checkout: ``make
-signoff`` on commit 6a68adf ended ``SIGNOFF PASS eom_lane``
-(``eom_lane-signoff-12``) and ``SIGNOFF PASS elara_eom``
-(``elara_eom-signoff-whole-7``), and the figures on this page come from
-those runs (``runs/release.rst``). The runs with the release bars pass
-at both levels on the same outputs (``eom_lane-release-1`` and
-``elara_eom-release-1``), and release 1.0 is commit 1ba56e4. Nothing of
-the sign-off stands open; the status section of the README lists what
-the project still notes (the bench's run time, the time CI takes).
+Both levels are signed off on commit 9d1c0f8: ``SIGNOFF PASS eom_lane``
+(``eom_lane-signoff-13``) and ``SIGNOFF PASS elara_eom``
+(``elara_eom-signoff-whole-8``, layout ``elara_eom-eco-10``), and the
+figures on this page come from those runs
+(``runs/elara_eom-dwell-control.rst``). The runs with the release bars
+were made for release 1.0 (commit 1ba56e4, ``runs/release.rst``) and not
+since.
 
+The memories have a typical Liberty view only. Their delays and their
+setup and hold checks carry a 10% derate, and every timing figure of the
+top, in its sign-off (setup +21.4 ps at SS, hold +23.8 ps at FF) and in
+its hand-off views, rests in part on that view and is an estimate. The
+worst paths into the memories meet the derated checks by 40.0 ps of
+setup at SS and 26.2 ps of hold at FF, and the worst from their read
+ports by 32.2 ps of setup. Nothing of the sign-off stands open; the
+status section of the README lists what the project still notes (the
+bench's run time, the time CI takes).

@@ -243,7 +243,8 @@ level only. They are clocked by ``core_clk`` and disabled in shift mode.
      - contours by lane and phase, read over APB
 
 Both have a typical Liberty view only, so timing through them carries a 10%
-derate and their figures are estimates. The kit's Verilog models OR the
+derate, on their delays and on their setup and hold checks alike, and
+their figures are estimates. The kit's Verilog models OR the
 write data into the row, which would break every read-modify-write and
 clear, so the project simulates its own models of both (plain write, X
 contents at power-up, read data valid on the edge after the read) and names

@@ -527,7 +527,10 @@ Mutants and coverage
 The sign-off mutant check (30 mutants over all modules, 20 in control
 logic) was run on this bench, without the abort in the deskew and the
 window of ``DWELL_WORDS`` 0, which came later and can only add catches. It
-was run again with all twelve runs and gave the same figures and survivors.
+was run again with all twelve runs and gave the same figures and survivors,
+as did the run on the mended dwell controller with the ``STATUS`` and
+deskew checks (``elara_eom-signoff-whole-8``), whose coverage is in the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -547,11 +550,11 @@ was run again with all twelve runs and gave the same figures and survivors.
      - 70%
    * - Line coverage
      - 97.95%
-     - 99.11%
+     - 99.26% (1,344 of 1,354)
      - 90%
    * - Branch coverage
      - 96.31%
-     - 98.19%
+     - 98.36% (601 of 611)
      - 90%
 
 The ``arm`` run catches the mutant of lane 2's arm check, ``accept`` the
@@ -623,8 +626,8 @@ The coverage figures count with the exclusions in
 ``signoff/elara_eom.coverage.toml``: the default items of three state
 machines, the lane's own clamp of a zero dwell, which the top's clamp keeps
 from it, and the fitter's waits for a grant, which the top always gives in
-the cycle of the request. The uncovered rest is the scan clock mux, two
-branches of an abort outside the deskew, the 32-cycle wait for a lane that
+the cycle of the request. The uncovered rest is the scan clock mux, an
+abort in the start-tag step, the 32-cycle wait for a lane that
 joins a sweep, the saturation of a wait counter, one branch of the fit
 line check, one of the fitter's own checks and one branch of the result
 holding register.

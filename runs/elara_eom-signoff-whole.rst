@@ -1,6 +1,9 @@
 elara_eom whole sign-off runs
 =============================
 
+The top's run on the mended dwell controller, ``elara_eom-signoff-whole-8``,
+is recorded in ``runs/elara_eom-dwell-control.rst``.
+
 ``elara_eom-signoff-whole-7``
 -----------------------------
 

@@ -1,6 +1,9 @@
 eom_lane whole sign-off run
 ===========================
 
+The lane's run ``eom_lane-signoff-13``, made before the top's run on the
+mended dwell controller, is recorded in ``runs/elara_eom-dwell-control.rst``.
+
 ``signoff run signoff/eom_lane.toml -j 6 --record`` ran on the final lane
 (layout eom_lane-eco-2, RTL of commit e8f32e5, the twelve-run bench of
 commit 7890f9e) and took 53 minutes. Every check passed. The two failures

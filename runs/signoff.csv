@@ -2,19 +2,19 @@ name,figure,value
 elara_eom,bench_dwell_end_ns,1868.2
 elara_eom,bench_dwell_start_ns,634.7
 elara_eom,bench_hits_per_word,4
-elara_eom,cell_area_um2,9186.16
+elara_eom,cell_area_um2,9501.2
 elara_eom,core_area_um2,211137
 elara_eom,die_area_um2,215775
 elara_eom,excepted_endpoints,1617
 elara_eom,exceptions,18
-elara_eom,hold_slack_ns,0.022317
+elara_eom,hold_slack_ns,0.023756
 elara_eom,max_delays_ns,0.6
 elara_eom,period_ns,0.709
-elara_eom,power_mw,310.811
-elara_eom,setup_slack_ns,0.026202
-elara_eom,synth_cells,37979
-elara_eom,timed_endpoints,41292
-elara_eom,wire_length_um,1.06316e+06
+elara_eom,power_mw,311.04
+elara_eom,setup_slack_ns,0.021387
+elara_eom,synth_cells,37593
+elara_eom,timed_endpoints,41296
+elara_eom,wire_length_um,1.04631e+06
 eom_lane,bench_dwell_end_ns,1868.2
 eom_lane,bench_dwell_start_ns,634.7
 eom_lane,bench_hits_per_word,4

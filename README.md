@@ -12,12 +12,17 @@ hardened lane partition `eom_lane` and 17 SRAM macros.
 
 ## Status
 
-**Release 1.0 is commit 1ba56e4.** From a clean checkout with an empty
-build folder, `make signoff` rebuilt both layouts and signed off both
-levels, and the sign-off command with its release bars then passed at
-each level: `SIGNOFF PASS eom_lane` (`eom_lane-release-1`, 29 passed) and
-`SIGNOFF PASS elara_eom` (`elara_eom-release-1`, 31 passed). The command
-lines, verdicts and times are in `runs/release.rst`.
+Both levels are signed off on commit 9d1c0f8: `SIGNOFF PASS eom_lane`
+(28 passed, `eom_lane-signoff-13`) and `SIGNOFF PASS elara_eom` (30
+passed, `elara_eom-signoff-whole-8`), each run whole with `--record`, the
+lane's first, and every own check of the final layouts passes
+(`runs/elara_eom-dwell-control.rst`). Since release 1.0 (commit 1ba56e4,
+`runs/release.rst`), two faults of the dwell controller are mended, the
+memories' setup and hold checks carry the same 10% derate as their
+delays, and the top is laid out again from synthesis with the same flow
+(`elara_eom-eco-10`). The lane's layout is unchanged. No earlier ECO or
+metal-change script was set aside: the new layout runs every flow script
+of release 1.0 as it stands.
 
 The RTL of both levels is written at full size (`N_BINS` = 32, set from the
 lane's trial synthesis), with its specification in `doc/`, a bit-exact
@@ -26,122 +31,123 @@ self-checking testbench of twelve runs plus a long acceptance run against
 the reference model. Both levels are taken through scan stitching, clock
 trees, routing and an ECO to GDS: the lane at 37,987 cells, the top on the
 lane's hand-off views with eight lanes and 17 memories on an L-shaped die.
-The RTL is frozen at commit e8f32e5: a later change to `rtl/` needs a reason
-from a report, a review or a failing test, named in its commit.
+
+Timing through the memories rests on their typical-only Liberty view,
+with a 10% derate on their delays and on their setup and hold checks, so
+every figure of the top's timing and power is an estimate.
 
 Closed:
 
-- Both levels are signed off on one commit, from a clean checkout with an
-  empty build folder: `make signoff` on commit 6a68adf rebuilt both layouts
-  byte for byte and ended `SIGNOFF PASS eom_lane` (28 passed,
-  `eom_lane-signoff-12`) and then `SIGNOFF PASS elara_eom` (30 passed,
-  `elara_eom-signoff-whole-7`), with every own check of the final layouts
-  passing (`runs/release.rst`). The runs with the release bars pass at
-  both levels on the same outputs (`eom_lane-release-1`, 29 passed;
-  `elara_eom-release-1`, 31 passed, 3 h 9 min), and release 1.0 is
-  marked at commit 1ba56e4.
-- The lane on its current layout: `SIGNOFF PASS eom_lane`,
-  28 passed, with `--record` (`eom_lane-signoff-12`, the
-  same figures as `eom_lane-signoff-10` and `-11`, `runs/eom_lane-signoff-whole.rst`):
-  setup +28.9 ps at SS and hold +12.9 ps at FF in both modes, DRC and LVS
-  clean, power 20.89 mW over the top's dwell, IR drop 0.33% against its
-  0.5% share, gate-level simulation, equivalence, crossings, coverage,
-  mutants and its own checks' four planted faults.
+- Dwell control: `STATUS.BUSY` now holds until `STATUS.DONE` is set, so no
+  read at the end of a sweep shows neither, and the deskew repeats its
+  phase command only after the time-out has given a lane up. The `apb`
+  and `errors` runs check both: they fail on the controller before the
+  fix (`elara_eom-bench-dwell-1`) and pass after it
+  (`elara_eom-bench-dwell-2`).
+- The memories' setup and hold checks are derated by 10% (55 ps against
+  the typical 50 ps) and met: at sign-off the worst path into a memory
+  has +40.0 ps of setup at SS and +26.2 ps of hold at FF, and the worst
+  from a read port +32.2 ps of setup (estimates).
+- The lane on its layout: `SIGNOFF PASS eom_lane`, 28 passed, with
+  `--record` (`eom_lane-signoff-13`, the figures of `eom_lane-signoff-10`
+  to `-12`): setup +28.9 ps at SS and hold +12.9 ps at FF in both modes,
+  DRC and LVS clean, power 20.89 mW over the top's dwell, IR drop 0.33%
+  against its 0.5% share, gate-level simulation, equivalence, crossings,
+  coverage, mutants and its own checks' four planted faults.
 - The lane's clock roots: one port buffer ahead of each clock mux and SLVT
   trees take its latest core register from 349.6 to 298.2 ps (flow) and
   278.7 ps on the sign-off outputs, against its 300 ps share
   (`runs/eom_lane-clock-tree.rst`).
 - Every scan chain, the lanes' and the top's, ends in a gate that holds its
   scan output at 0 while `scan_mode` is 0, as the RTL gives it, so no
-  functional path ends at a scan port in func mode; the early sign-off of
-  the placed top passes `sdc` and `constrained` with no early pending row
-  (`elara_eom-early-4`).
+  functional path ends at a scan port in func mode.
 - The acceptance run of the specification: 12,288 slots with the lanes from
   -100 to +100 ppm (2.46 words of drift), first tags 8 words apart in both
   directions and a tag wrap inside the window; every bin and result row
   equals the reference model, with no hit lost or duplicated (`make
   check-accept`, about 25 s, in CI; a planted lost word fails it).
-- The phase outputs in shift mode: the ECO puts 50 delay cells at the
-  scan_clk pins of the lanes that the scan clock chain reaches first, so
-  that each lane's phase outputs hold against the mean scan_clk arrival at
-  the top's registers, from which the constraints now count them, as the
-  shift entry asks. Everything ahead of the ECO is byte for byte the layout
-  of `elara_eom-eco-6` (`elara_eom-eco-9`, `runs/elara_eom-scan-clock.rst`).
-- The top on its layout `elara_eom-eco-9`: `SIGNOFF PASS elara_eom`, 30
-  passed, with `--record` (`elara_eom-signoff-whole-7`,
-  `runs/elara_eom-signoff-whole.rst`, `runs/release.rst`), `sdc` among
-  them (32 of 32): setup +26.2 ps at SS and hold +22.3 ps at FF in both
-  modes, power 310.8 mW, IR drop 2.066% of VDD and 1.848% of VSS at its
-  feed points against its 2.5% share, DRC, LVS, routing, electrical,
-  clocks, constrained, exceptions, crossings, levels, equivalence, bench,
-  coverage, mutants and the own checks' three planted faults.
-- Own checks on those outputs (the same `make signoff`): flat timing met
-  in both modes (setup +17.2 ps at SS, hold +13.1 ps at FF) with all 5,468
-  port delays on the references of `doc/interface.rst`; the top's core_clk
-  insertion 588.4 ps at SS against 650 ps, skew 62.5 ps against 120 ps;
-  summed IR drop 2.392% of VDD and 2.172% of VSS against 3%; SLVT share
-  17.5%.
-- Scan chains are whole at both levels (lane 1,864 x 3, 1,863 and 1,101;
-  top 2,180 x 4 and 94; 40 lane chains joined), and the shift and
-  four-state reset simulations of both final netlists pass.
+- The phase outputs in shift mode: the ECO puts delay cells at the
+  scan_clk pins of the lanes that the scan clock chain reaches first (71 on
+  `elara_eom-eco-10`, 18 at lane 0 down to 1 at lane 7), so that each
+  lane's phase outputs hold against the mean scan_clk arrival at the top's
+  registers, from which the constraints count them
+  (`runs/elara_eom-scan-clock.rst`).
+- The top on its layout `elara_eom-eco-10`: `SIGNOFF PASS elara_eom`, 30
+  passed, with `--record` (`elara_eom-signoff-whole-8`), `sdc` among them
+  (32 of 32): setup +21.4 ps at SS and hold +23.8 ps at FF in both modes,
+  power 311.0 mW, IR drop 2.066% of VDD and 1.848% of VSS at its feed
+  points against its 2.5% share, DRC, LVS, routing, electrical, clocks,
+  constrained, exceptions, crossings, levels, equivalence, bench,
+  coverage, mutants and the own checks' three planted faults. These
+  figures are estimates, since they include the memories.
+- Own checks on those outputs: flat timing met in both modes (setup +24.5
+  ps at SS, hold +13.1 ps at FF) with all 5,468 port delays on the
+  references of `doc/interface.rst`; the top's core_clk insertion 578.2
+  ps at SS against 650 ps, skew 84.4 ps against 120 ps; summed IR drop
+  2.392% of VDD and 2.172% of VSS against 3%; SLVT share 14.2%.
+- Scan chains are whole at both levels, and the shift and four-state
+  reset simulations of both final netlists pass.
 - The own checks fail on a pending row whose item they find met, as the
   sign-off command does, and each has a bad input that must fail.
-- eqcheck proves both final netlists equal to the RTL (lane 22 s, top
-  33 s), and CI now takes the top through routing and the ECO.
+- eqcheck proves both final netlists equal to the RTL (lane 16 s, top
+  21 s), and CI takes the top through routing and the ECO.
 - The hand-off views of both levels build from make and read back
-  (`make handoff check-handoff`, run on the layouts `eom_lane-eco-5` and
-  `elara_eom-eco-9`), and `doc/integration.rst` gives the integration
+  (`make handoff check-handoff`, on the layouts `eom_lane-eco-5` and
+  `elara_eom-eco-10`), and `doc/integration.rst` gives the integration
   notes.
 
 Open:
 
 - Open rows of `signoff/pending` are the placed stage's own (hold and
-  setup with ideal clocks, check_setup's unclocked and unconstrained
-  lists), each met or explained at the final layout.
-- The bench's twelve runs took 108 s in all in the top's sign-off run
-  (`elara_eom-signoff-whole-7` and `elara_eom-release-1`; 122 s in
-  `elara_eom-signoff-whole-5`), over the 40 s that the command names as
-  the point where gate-level simulation and mutants become slow.
-- CI takes 45 to 51 minutes (2,686 s on commit 433388b, 3,031 s on
+  setup with ideal clocks, check_setup's unconstrained lists), each met or
+  explained at the final layout.
+- The bench's twelve runs took 94 s in all in the top's sign-off run
+  (`elara_eom-signoff-whole-8`; 108 s in `elara_eom-signoff-whole-7`),
+  over the 40 s that the command names as the point where gate-level
+  simulation and mutants become slow.
+- The `STATUS` check of the `apb` run finds a one-cycle gap between
+  `BUSY` and `DONE` with a chance of about one sweep in ten, so it is a
+  likely catch, not a sure one (`doc/verification.rst`, Not covered).
+- CI took 45 to 51 minutes (2,686 s on commit 433388b, 3,031 s on
   1ba56e4), over the 30 minutes aimed at; the layout track, which builds
   both levels to GDS at full size one after the other, sets its length.
+- No run with the release bars was made after release 1.0.
 
-The figures name their runs in `runs/`. They all come from the clean
-`make signoff` on commit 6a68adf (whose design files release 1.0, commit
-1ba56e4, holds unchanged), and the release runs gave the same figures: the lane's from `eom_lane-signoff-12`
-(layout `eom_lane-eco-5`), the top's from `elara_eom-signoff-whole-7`
-(layout `elara_eom-eco-9`), and the own measurements and flat timing from
-the same run's own checks.
+The figures name their runs in `runs/`. The lane's come from
+`eom_lane-signoff-13`, the top's from `elara_eom-signoff-whole-8` (layout
+`elara_eom-eco-10`), both on commit 9d1c0f8, and the own measurements and
+flat timing from the outputs of those runs.
 
 ## RTL freeze
 
-The RTL was frozen at commit e8f32e5, the last change to `rtl/`, once the
-whole bench (twelve runs, mutants at both levels, coverage), both levels'
-layouts and the lane's whole sign-off run (open only on its record and on a
-mutant run with an older bench) had run on it. The layout
-flows, constraints and the bench may still change.
+The RTL was frozen at commit e8f32e5, once the whole bench, both levels'
+layouts and the lane's whole sign-off run had run on it. Since then
+`rtl/` changed once, at commit d6ba48d, for the two dwell-control faults
+that the `apb` and `errors` runs show. A further change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +28.9 ps (`eom_lane-signoff-12`) | `runs/eom_lane-signoff-whole.rst` |
-| Hold at FF, lane | met at sign-off | +12.9 ps, both modes (`eom_lane-signoff-12`) | `runs/eom_lane-signoff-whole.rst` |
-| core_clk setup and hold, top | met at sign-off | +26.2 ps at SS and +22.3 ps at FF, both modes (`elara_eom-signoff-whole-7`); flat +17.2 ps and +13.1 ps | `runs/elara_eom-signoff-whole.rst` |
-| Crossing and reset bounds | 600 ps | met (sign-off crossings and slack, `elara_eom-signoff-whole-7`); raw core reset to lane 7's first synchronizer stage +17.2 ps in flat timing | `runs/elara_eom-signoff-whole.rst` |
+| core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +28.9 ps (`eom_lane-signoff-13`) | `runs/elara_eom-dwell-control.rst` |
+| Hold at FF, lane | met at sign-off | +12.9 ps, both modes (`eom_lane-signoff-13`) | `runs/elara_eom-dwell-control.rst` |
+| core_clk setup and hold, top | met at sign-off | estimate, through the memories' typical views: +21.4 ps at SS and +23.8 ps at FF, both modes (`elara_eom-signoff-whole-8`); flat +24.5 ps and +13.1 ps | `runs/elara_eom-dwell-control.rst` |
+| Memory setup and hold, 10% derate on delays and checks | met at sign-off | estimate: into the memories +40.0 ps at SS and +26.2 ps at FF, from their read ports +32.2 ps at SS (`elara_eom-signoff-whole-8`) | `runs/elara_eom-dwell-control.rst` |
+| Crossing and reset bounds | 600 ps | met (sign-off crossings and slack, `elara_eom-signoff-whole-8`); raw core reset to lane 6's first synchronizer stage +109.2 ps in flat timing | `runs/elara_eom-dwell-control.rst` |
 | Throughput | 4 hits a lane word | 4.0 (bench workload run) | `signoff run --only bench` |
 | Hits lost or duplicated with 8 words of skew and the ppm spread | none | none in 8 lanes over 12,288 slots, every bin and result row equal to the reference model (`make check-accept`, seed 1) | `doc/verification.rst` |
 | Lane size | about 36,000 instances | 37,987 cells at `N_BINS` = 32 | lane sign-off figures |
-| Partition utilization | 62% after routing | 60.98% (`eom_lane-signoff-12`) | `make measure-eom_lane` |
-| Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 278.7 ps, rx 215.7 ps, skew 17.4 ps and 9.8 ps (own measurement, `eom_lane-signoff-12`) | `make measure-eom_lane` |
-| Top core clock | insertion 650 ps, skew 120 ps | 588.4 ps, 62.5 ps (own flat measurement at SS on the outputs of `elara_eom-signoff-whole-7`) | `make measure-elara_eom` |
-| Gray pointer bit-to-bit skew | 200 ps | 18.3 ps write, 4.0 ps read (`eom_lane-signoff-12`) | `make measure-eom_lane` |
+| Partition utilization | 62% after routing | 60.98% (`eom_lane-signoff-13`) | `make measure-eom_lane` |
+| Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 278.7 ps, rx 215.7 ps, skew 17.4 ps and 9.8 ps (own measurement, `eom_lane-signoff-13`) | `make measure-eom_lane` |
+| Top core clock | insertion 650 ps, skew 120 ps | 578.2 ps, 84.4 ps (own flat measurement at SS on the outputs of `elara_eom-signoff-whole-8`) | `make measure-elara_eom` |
+| Gray pointer bit-to-bit skew | 200 ps | 18.3 ps write, 4.0 ps read (`eom_lane-signoff-13`) | `make measure-eom_lane` |
 | Top channels | at most 10 um | 8.046 um between lanes, 8.100 um under the PLL | `make measure-elara_eom` |
-| SLVT share | at most 35% of cells | 11.0% (lane, `eom_lane-signoff-12`), 17.5% (top, `elara_eom-signoff-whole-7`) | `make measure-eom_lane`, `make measure-elara_eom` |
+| SLVT share | at most 35% of cells | 11.0% (lane, `eom_lane-signoff-13`), 14.2% (top, `elara_eom-signoff-whole-8`) | `make measure-eom_lane`, `make measure-elara_eom` |
 | Spilled carry written | within 8 core cycles | 3 edges in the lane plus 4 in the top (5 for lanes 5 to 7), asserted in every bench run | `doc/lane.rst`, `doc/top.rst` |
-| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.33% over the dwell (`eom_lane-signoff-12`); top 2.066% VDD, 1.848% VSS (`elara_eom-signoff-whole-7`); summed 2.392% VDD, 2.172% VSS | `make measure-elara_eom` |
-| Mutants | 85% of 30, 70% of 20 in control | top 90% and 95%, lane 90% and 90% | `doc/verification.rst` |
-| Coverage | 90% of lines and branches | 99.1% and 98.2% | `doc/verification.rst` |
+| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.33% over the dwell (`eom_lane-signoff-13`); top 2.066% VDD, 1.848% VSS (`elara_eom-signoff-whole-8`, estimate, with the memories' power from their typical views); summed 2.392% VDD, 2.172% VSS | `make measure-elara_eom` |
+| Mutants | 85% of 30, 70% of 20 in control | top 90% and 95%, lane 90% and 90% (`elara_eom-signoff-whole-8`, `eom_lane-signoff-13`) | `doc/verification.rst` |
+| Coverage | 90% of lines and branches | 99.3% and 98.4% (`elara_eom-signoff-whole-8`) | `doc/verification.rst` |
 
 ## Using the repository
 
