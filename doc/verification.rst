@@ -667,9 +667,10 @@ Not covered
 * The gap between ``BUSY`` and ``DONE`` lasts one core cycle, and a
   ``STATUS`` read samples one cycle in about nine at the bench's fast APB
   period, so each sweep of the ``apb`` run finds it with a chance of about
-  one in ten. With seed 9 the 24 sweeps found it once in the controller
-  that had the gap (sweep 20, with an rx reset), and in a trial of an
-  earlier form of the check seed 2 did not find it. The check is therefore a likely catch, not a sure one.
+  one in ten. In the controller that had the gap, seed 9 found it once in
+  the four-state simulator (sweep 20, with an rx reset) and three times in
+  the sign-off's bench, and in a trial of an earlier form of the check
+  seed 2 did not find it. The check is therefore a likely catch, not a sure one.
 * The deskew's repeat shows only where ``TIMEOUT`` is one cycle past the
   last answer, which the clock phases move by three or four cycles from
   sweep to sweep. The ``errors`` run finds that edge by stepping and runs

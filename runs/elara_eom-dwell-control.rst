@@ -26,6 +26,15 @@ commit e8f32e5 (``elara_eom-bench-dwell-1``) and on commit d6ba48d
    d6ba48d, apb:     24 sweeps, 0 STATUS reads with neither BUSY nor DONE, BENCH PASS
    d6ba48d, errors:  BENCH PASS, give-ups seen up to TIMEOUT 19, answers from 17
 
+The sign-off command's own bench, which builds the testbench in another
+simulator, was run on commit 9d1c0f8 with the controller of e8f32e5 put
+back (``signoff run signoff/elara_eom.toml --only bench -j 4``,
+``elara_eom-bench-dwell-3``): ``FAIL bench 23 of 25 items passed``, with
+``apb`` failing on three reads (the first ``plain sweep 12: STATUS read
+557 after START is 0x00000d20, neither BUSY nor DONE``) and ``errors`` on
+eleven (``TIMEOUT 17: lanes 3 and 6 both commanded twice``), so both
+checks catch the faults there too, on other draws of the same seeds.
+
 All twelve runs passed on d6ba48d, in about 83 s together (``apb`` 14.3 s
 and ``errors`` 15.2 s, against 5.1 s and 7.5 s before the checks), and the
 acceptance run passed. The ``STATUS`` check catches a gap of one core cycle

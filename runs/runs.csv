@@ -89,6 +89,7 @@ eom_lane-release-1,eom_lane,sign-off with release bars on the outputs of eom_lan
 elara_eom-release-1,elara_eom,sign-off with release bars on the outputs of elara_eom-signoff-whole-7 (commit 1ba56e4; SIGNOFF PASS; version 1.0),26.2,0.0,22.3,,0,9186.2,release.rst
 elara_eom-bench-dwell-1,elara_eom,bench runs apb and errors with the STATUS and deskew checks on the dwell controller of e8f32e5 (BENCH FAIL in both),,,,,,,elara_eom-dwell-control.rst
 elara_eom-bench-dwell-2,elara_eom,all twelve bench runs on the mended dwell controller (d6ba48d; BENCH PASS in all),,,,,,,elara_eom-dwell-control.rst
+elara_eom-bench-dwell-3,elara_eom,sign-off bench check on 9d1c0f8 with the dwell controller of e8f32e5 (FAIL: apb and errors fail),,,,,,,elara_eom-dwell-control.rst
 elara_eom-clock-10,elara_eom,clock trees (layout from synthesis on d6ba48d with the memory check derate),2.0,0.0,10.5,,,122182.1,elara_eom-dwell-control.rst
 elara_eom-route-13,elara_eom,routed (extracted; elara_eom-clock-10),-17.5,-242.2,-10.8,,0,122838.6,elara_eom-dwell-control.rst
 elara_eom-eco-10,elara_eom,final after ECO (extracted; 71 scan clock delay cells),30.5,0.0,25.1,,0,162380.6,elara_eom-dwell-control.rst

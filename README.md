@@ -42,7 +42,8 @@ Closed:
   read at the end of a sweep shows neither, and the deskew repeats its
   phase command only after the time-out has given a lane up. The `apb`
   and `errors` runs check both: they fail on the controller before the
-  fix (`elara_eom-bench-dwell-1`) and pass after it
+  fix, in the simulator and in the sign-off's bench
+  (`elara_eom-bench-dwell-1` and `-3`), and pass after it
   (`elara_eom-bench-dwell-2`).
 - The memories' setup and hold checks are derated by 10% (55 ps against
   the typical 50 ps) and met: at sign-off the worst path into a memory
