@@ -264,3 +264,14 @@ all passing:
 
 ``make handoff check-handoff`` wrote and read back the hand-off views of
 both levels from these layouts.
+
+Continuous integration
+----------------------
+
+``make ci`` in a clean checkout of commit 6f3577c with an empty build
+folder: ``23 passed, 0 failed`` in 1,466 s (layout track at 10 threads,
+function track at 4 sign-off cores, beside no other work but a
+four-core bench check). The top's flow through the ECO took 11.4 minutes
+and the top's function checks 22.8. Both final DEFs of that run are byte
+for byte those of ``eom_lane-signoff-13`` and ``elara_eom-eco-10``, built
+at 8 and 12 threads.

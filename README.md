@@ -112,6 +112,10 @@ Open:
 - CI took 45 to 51 minutes (2,686 s on commit 433388b, 3,031 s on
   1ba56e4), over the 30 minutes aimed at; the layout track, which builds
   both levels to GDS at full size one after the other, sets its length.
+  `make ci` in a clean checkout of commit 6f3577c with an empty build
+  folder took 1,466 s (24 minutes, 23 passed, 0 failed) on a 15-core
+  machine, whose layout track rebuilt both final layouts byte for byte;
+  the CI service's own time on this state is not yet known.
 - No run with the release bars was made after release 1.0.
 
 The figures name their runs in `runs/`. The lane's come from
