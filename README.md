@@ -20,7 +20,8 @@ lane's first, and every own check of the final layouts passes
 `runs/release.rst`), two faults of the dwell controller are mended, the
 memories' setup and hold checks carry the same 10% derate as their
 delays, and the top is laid out again from synthesis with the same flow
-(`elara_eom-eco-10`). The lane's layout is unchanged. No earlier ECO or
+(`elara_eom-eco-10`). The lane's RTL, constraints and flow are unchanged,
+and its rebuilt layout gives the same sign-off figures. No earlier ECO or
 metal-change script was set aside: the new layout runs every flow script
 of release 1.0 as it stands.
 
