@@ -240,18 +240,20 @@ at any ratio. The ``crossing`` run and the APB parts of ``resets`` and
      - R3
    * - ``+test=apb +seed=9``
      - Every register's reset value, its read-write bits and the ignored
-       ``paddr[1:0]``. ``apb_pslverr`` for writes to ``ID``, ``ROW_VALID``
-       and both windows, histogram rows at and above ``ROWS``, and twelve
-       unlisted addresses, with refused reads returning zero. Back-to-back
-       reads and writes at the 5 ns period. ``DONE`` and ``FAULT`` with
-       ``irq`` and their clearing, ``LANE_FLAGS`` clearing, ``START`` while
-       busy. The result rows of an eight-lane sweep read while the fusion
-       writes them, with a ``ROW_VALID`` probe after each word: every read's
-       eight words come from one sweep, and the reads are timed so that the
-       writes fall in each gap between words. Then 24 one-phase sweeps on
-       one or two lanes (plain, aborted and with an rx reset, eight each),
-       ``STATUS`` read back to back from ``START`` until ``DONE``: every
-       read must show ``BUSY`` or ``DONE``.
+       ``paddr[1:0]``. Each ``BER_TARGET`` word is written with all ones and
+       then all zeros, each read back, and then the four words with four
+       different values, read back after the last write. ``apb_pslverr`` for
+       writes to ``ID``, ``ROW_VALID`` and both windows, histogram rows at
+       and above ``ROWS``, and twelve unlisted addresses, with refused reads
+       returning zero. Back-to-back reads and writes at the 5 ns period.
+       ``DONE`` and ``FAULT`` with ``irq`` and their clearing, ``LANE_FLAGS``
+       clearing, ``START`` while busy. The result rows of an eight-lane sweep
+       read while the fusion writes them, with a ``ROW_VALID`` probe after
+       each word: every read's eight words come from one sweep, and the reads
+       are timed so that the writes fall in each gap between words. Then 24
+       one-phase sweeps on one or two lanes (plain, aborted and with an rx
+       reset, eight each), ``STATUS`` read back to back from ``START`` until
+       ``DONE``: every read must show ``BUSY`` or ``DONE``.
      - R9, R14
    * - ``+test=banks +seed=10``
      - Two phases in a row of lanes 1 and 6 with ``HOLD``, 2,048 slots
@@ -677,4 +679,10 @@ Not covered
   it again. Whether a lane was given up is seen only through its pulse
   count and the missed-start flag, and each of these sweeps is cut by a
   core reset after the deskew, so their windows and rows are not checked.
+* The read-write check sets and clears every bit of ``IRQ_ENABLE``,
+  ``DWELL_WORDS`` and the four ``BER_TARGET`` words. ``LANE_ENABLE``,
+  ``PHASE_RANGE``, ``SETTLE_WORDS`` and ``TIMEOUT`` are read back after
+  two or three values each, fixed or drawn from the seed, so a bit of theirs that
+  both values leave at its reset value is seen only where a sweep depends
+  on it. Which bits these are was not worked out.
 * Gate-level runs were not run.

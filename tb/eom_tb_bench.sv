@@ -1931,9 +1931,16 @@ package eom_tb_bench;
       apb_write_read(REG_DWELL_WORDS, 32'h0, 32'h0);
       apb_write_read(REG_SETTLE_WORDS, 32'hFFFF_1234, 32'h1234);
       apb_write_read(REG_TIMEOUT, 32'hFFFF_ABCD, 32'hABCD);
+      // Every bit of each BER target word is set and cleared, whatever its
+      // reset value, and each word then holds a value of its own, read back
+      // after all four are written, so a word that keeps a bit or takes
+      // another word's write is seen.
       for (int k = 0; k < 4; k++) begin
-        apb_write_read(REG_BER_TARGET + 16'(4 * k), 32'hFFFF_0000 | 32'(16'h1111 * (k + 1)), 32'(16'h1111 * (k + 1)));
+        apb_write_read(REG_BER_TARGET + 16'(4 * k), 32'hFFFF_FFFF, 32'h0000_FFFF);
+        apb_write_read(REG_BER_TARGET + 16'(4 * k), 32'hFFFF_0000, 32'h0000_0000);
       end
+      for (int k = 0; k < 4; k++) reg_write(REG_BER_TARGET + 16'(4 * k), 32'hFFFF_0000 | 32'(16'h1111 * (k + 1)));
+      for (int k = 0; k < 4; k++) reg_expect(REG_BER_TARGET + 16'(4 * k), 32'(16'h1111 * (k + 1)));
       apb_write_read(REG_HIST_BANK, 32'hFFFF_FFFF, 32'h1);
       apb_write_read(REG_HIST_BANK, 32'h0, 32'h0);
       reg_expect(REG_LANE_ENABLE | 16'h3, 32'hFF);
