@@ -268,7 +268,7 @@ in which all lanes count four hits a word and APB runs at 5 ns.
      - Source
    * - One lane, ``eom_lane``
      - 20.89 mW
-     - sign-off run ``eom_lane-signoff-13`` of the lane (the same figure
+     - sign-off run ``eom_lane-signoff-14`` of the lane (the same figure
        since ``eom_lane-signoff-10``)
    * - Each active fakeram_256x128
      - 3 mW
@@ -278,8 +278,8 @@ in which all lanes count four hits a word and APB runs at 5 ns.
      - estimate of the specification, used for the grid
    * - Whole block, ``elara_eom``
      - 311.0 mW, of which 286.8 mW in the lanes and memories
-     - whole sign-off run ``elara_eom-signoff-whole-8`` of the top, with
-       each lane at 20.89 mW, see ``runs/elara_eom-dwell-control.rst``
+     - whole sign-off run ``elara_eom-signoff-whole-9`` of the top, with
+       each lane at 20.89 mW, see ``runs/elara_eom-ber-target-check.rst``
 
 The memories have a typical Liberty view only, so any figure that
 includes them is an estimate.
@@ -297,15 +297,15 @@ the chip's layers above M7 is not included.
      - Result
    * - Lane
      - 0.5%
-     - 0.33% of VDD (``eom_lane-signoff-13``)
+     - 0.33% of VDD (``eom_lane-signoff-14``)
    * - Top
      - 2.5%
      - 2.066% of VDD and 1.848% of VSS at the top's feed points
-       (``elara_eom-signoff-whole-8``)
+       (``elara_eom-signoff-whole-9``)
    * - Both, summed at the lanes
      - 3%
      - 2.392% of VDD and 2.172% of VSS (``make measure-elara_eom`` on the
-       sign-off outputs of ``elara_eom-signoff-whole-8``)
+       sign-off outputs of ``elara_eom-signoff-whole-9``)
 
 The result of the top holds only for the feed points that its sign-off
 assumes. The chip grid lands on the M7 straps under the bumps of a 40 um
@@ -424,11 +424,11 @@ fail.
 What is not signed off
 ----------------------
 
-Both levels are signed off on commit 9d1c0f8: ``SIGNOFF PASS eom_lane``
-(``eom_lane-signoff-13``) and ``SIGNOFF PASS elara_eom``
-(``elara_eom-signoff-whole-8``, layout ``elara_eom-eco-10``), and the
-figures on this page come from those runs
-(``runs/elara_eom-dwell-control.rst``). The runs with the release bars
+Both levels are signed off on commit 41409db: ``SIGNOFF PASS eom_lane``
+(``eom_lane-signoff-14``) and ``SIGNOFF PASS elara_eom``
+(``elara_eom-signoff-whole-9``, layout ``elara_eom-eco-10`` rebuilt), and
+the figures on this page come from those runs
+(``runs/elara_eom-ber-target-check.rst``). The runs with the release bars
 were made for release 1.0 (commit 1ba56e4, ``runs/release.rst``) and not
 since.
 

@@ -531,8 +531,9 @@ logic) was run on this bench, without the abort in the deskew and the
 window of ``DWELL_WORDS`` 0, which came later and can only add catches. It
 was run again with all twelve runs and gave the same figures and survivors,
 as did the run on the mended dwell controller with the ``STATUS`` and
-deskew checks (``elara_eom-signoff-whole-8``), whose coverage is in the
-table.
+deskew checks (``elara_eom-signoff-whole-8``) and the run with every BER
+target bit read back (``elara_eom-signoff-whole-9``), whose coverage is in
+the table.
 
 .. list-table::
    :header-rows: 1

@@ -245,7 +245,7 @@ all passing:
      - +13.1 ps (inside lane 0)
    * - Raw core reset to the lanes' first synchronizer stages, flat, SS
      - +17.2 ps
-     - +109.2 ps (lane 6)
+     - +61.5 ps (lane 7)
    * - Port delays on their references
      - 5,468 of 5,468
      - 5,468 of 5,468

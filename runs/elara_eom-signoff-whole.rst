@@ -2,7 +2,9 @@ elara_eom whole sign-off runs
 =============================
 
 The top's run on the mended dwell controller, ``elara_eom-signoff-whole-8``,
-is recorded in ``runs/elara_eom-dwell-control.rst``.
+is recorded in ``runs/elara_eom-dwell-control.rst``, and the run with every
+BER target bit read back, ``elara_eom-signoff-whole-9``, in
+``runs/elara_eom-ber-target-check.rst``.
 
 ``elara_eom-signoff-whole-7``
 -----------------------------

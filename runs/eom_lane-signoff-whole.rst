@@ -2,7 +2,9 @@ eom_lane whole sign-off run
 ===========================
 
 The lane's run ``eom_lane-signoff-13``, made before the top's run on the
-mended dwell controller, is recorded in ``runs/elara_eom-dwell-control.rst``.
+mended dwell controller, is recorded in ``runs/elara_eom-dwell-control.rst``,
+and ``eom_lane-signoff-14``, on the bench that reads back every BER target
+bit, in ``runs/elara_eom-ber-target-check.rst``.
 
 ``signoff run signoff/eom_lane.toml -j 6 --record`` ran on the final lane
 (layout eom_lane-eco-2, RTL of commit e8f32e5, the twelve-run bench of

@@ -95,3 +95,7 @@ elara_eom-route-13,elara_eom,routed (extracted; elara_eom-clock-10),-17.5,-242.2
 elara_eom-eco-10,elara_eom,final after ECO (extracted; 71 scan clock delay cells),30.5,0.0,25.1,,0,162380.6,elara_eom-dwell-control.rst
 eom_lane-signoff-13,eom_lane,whole sign-off with record on commit 9d1c0f8 (eom_lane-eco-5 rebuilt with the same figures; SIGNOFF PASS),28.9,0.0,12.9,,0,6451.5,elara_eom-dwell-control.rst
 elara_eom-signoff-whole-8,elara_eom,whole sign-off with record on commit 9d1c0f8 (elara_eom-eco-10; SIGNOFF PASS),21.4,0.0,23.8,,0,9501.2,elara_eom-dwell-control.rst
+elara_eom-bench-ber-1,elara_eom,bench run apb with every BER target bit read back (41409db: PASS on the RTL; FAIL with line 139 of eom_regs narrowed; the bench of 983b826 passes that fault),,,,,,,elara_eom-ber-target-check.rst
+elara_eom-bench-ber-2,elara_eom,sign-off bench check on 41409db with line 139 of eom_regs narrowed (FAIL: apb fails),,,,,,,elara_eom-ber-target-check.rst
+eom_lane-signoff-14,eom_lane,whole sign-off with record on commit 41409db (layout rebuilt with the figures of eom_lane-eco-5; SIGNOFF PASS),28.9,0.0,12.9,,0,6451.5,elara_eom-ber-target-check.rst
+elara_eom-signoff-whole-9,elara_eom,whole sign-off with record on commit 41409db (layout rebuilt with the figures of elara_eom-eco-10; SIGNOFF PASS),21.4,0.0,23.8,,0,9501.2,elara_eom-ber-target-check.rst

@@ -12,16 +12,18 @@ hardened lane partition `eom_lane` and 17 SRAM macros.
 
 ## Status
 
-Both levels are signed off on commit 9d1c0f8: `SIGNOFF PASS eom_lane`
-(28 passed, `eom_lane-signoff-13`) and `SIGNOFF PASS elara_eom` (30
-passed, `elara_eom-signoff-whole-8`), each run whole with `--record`, the
+Both levels are signed off on commit 41409db: `SIGNOFF PASS eom_lane`
+(28 passed, `eom_lane-signoff-14`) and `SIGNOFF PASS elara_eom` (30
+passed, `elara_eom-signoff-whole-9`), each run whole with `--record`, the
 lane's first, and every own check of the final layouts passes
-(`runs/elara_eom-dwell-control.rst`). Since release 1.0 (commit 1ba56e4,
-`runs/release.rst`), two faults of the dwell controller are mended, the
-memories' setup and hold checks carry the same 10% derate as their
-delays, and the top is laid out again from synthesis with the same flow
-(`elara_eom-eco-10`). The lane's RTL, constraints and flow are unchanged,
-and its rebuilt layout gives the same sign-off figures. No earlier ECO or
+(`runs/elara_eom-ber-target-check.rst`). Since release 1.0 (commit
+1ba56e4, `runs/release.rst`), two faults of the dwell controller are
+mended, the memories' setup and hold checks carry the same 10% derate as
+their delays, the top is laid out again from synthesis with the same flow
+(`elara_eom-eco-10`, rebuilt for these runs with the same figures), and
+the `apb` run reads back every bit of the four BER target registers. The
+lane's RTL, constraints and flow are unchanged, and its rebuilt layout
+gives the same sign-off figures. No earlier ECO or
 metal-change script was set aside: the new layout runs every flow script
 of release 1.0 as it stands.
 
@@ -39,6 +41,12 @@ every figure of the top's timing and power is an estimate.
 
 Closed:
 
+- BER targets: the `apb` run writes each `BER_TARGET` word with all ones
+  and all zeros and then the four words with four different values, each
+  read back. A register write that keeps the top bit of a word at its
+  reset value now fails the run, in the simulator and in the sign-off's
+  bench (`elara_eom-bench-ber-1` and `-2`); the earlier values never set
+  bit 15 of any word.
 - Dwell control: `STATUS.BUSY` now holds until `STATUS.DONE` is set, so no
   read at the end of a sweep shows neither, and the deskew repeats its
   phase command only after the time-out has given a lane up. The `apb`
@@ -51,8 +59,8 @@ Closed:
   has +40.0 ps of setup at SS and +26.2 ps of hold at FF, and the worst
   from a read port +32.2 ps of setup (estimates).
 - The lane on its layout: `SIGNOFF PASS eom_lane`, 28 passed, with
-  `--record` (`eom_lane-signoff-13`, the figures of `eom_lane-signoff-10`
-  to `-12`): setup +28.9 ps at SS and hold +12.9 ps at FF in both modes,
+  `--record` (`eom_lane-signoff-14`, the figures of `eom_lane-signoff-10`
+  to `-13`): setup +28.9 ps at SS and hold +12.9 ps at FF in both modes,
   DRC and LVS clean, power 20.89 mW over the top's dwell, IR drop 0.33%
   against its 0.5% share, gate-level simulation, equivalence, crossings,
   coverage, mutants and its own checks' four planted faults.
@@ -75,7 +83,8 @@ Closed:
   registers, from which the constraints count them
   (`runs/elara_eom-scan-clock.rst`).
 - The top on its layout `elara_eom-eco-10`: `SIGNOFF PASS elara_eom`, 30
-  passed, with `--record` (`elara_eom-signoff-whole-8`), `sdc` among them
+  passed, with `--record` (`elara_eom-signoff-whole-9`, the figures of
+  `elara_eom-signoff-whole-8`), `sdc` among them
   (32 of 32): setup +21.4 ps at SS and hold +23.8 ps at FF in both modes,
   power 311.0 mW, IR drop 2.066% of VDD and 1.848% of VSS at its feed
   points against its 2.5% share, DRC, LVS, routing, electrical, clocks,
@@ -86,13 +95,16 @@ Closed:
   ps at SS, hold +13.1 ps at FF) with all 5,468 port delays on the
   references of `doc/interface.rst`; the top's core_clk insertion 578.2
   ps at SS against 650 ps, skew 84.4 ps against 120 ps; summed IR drop
-  2.392% of VDD and 2.172% of VSS against 3%; SLVT share 14.2%.
+  2.392% of VDD and 2.172% of VSS against 3%; SLVT share 14.2%; the raw
+  core reset to lane 7's first synchronizer stages +61.5 ps of its 600
+  ps bound, flat at SS.
 - Scan chains are whole at both levels, and the shift and four-state
   reset simulations of both final netlists pass.
 - The own checks fail on a pending row whose item they find met, as the
   sign-off command does, and each has a bad input that must fail.
-- eqcheck proves both final netlists equal to the RTL (lane 16 s, top
-  21 s), and CI takes the top through routing and the ECO.
+- The equivalence checker proves both final netlists equal to the RTL
+  (lane 11 s, top 20 s, on the rebuilt layouts), and CI takes the top
+  through routing and the ECO.
 - The hand-off views of both levels build from make and read back
   (`make handoff check-handoff`, on the layouts `eom_lane-eco-5` and
   `elara_eom-eco-10`), and `doc/integration.rst` gives the integration
@@ -103,26 +115,32 @@ Open:
 - Open rows of `signoff/pending` are the placed stage's own (hold and
   setup with ideal clocks, check_setup's unconstrained lists), each met or
   explained at the final layout.
-- The bench's twelve runs took 94 s in all in the top's sign-off run
-  (`elara_eom-signoff-whole-8`; 108 s in `elara_eom-signoff-whole-7`),
+- The bench's twelve runs took 80 s in all in the top's sign-off run
+  (`elara_eom-signoff-whole-9`; 94 s in `elara_eom-signoff-whole-8`),
   over the 40 s that the command names as the point where gate-level
   simulation and mutants become slow.
 - The `STATUS` check of the `apb` run finds a one-cycle gap between
   `BUSY` and `DONE` with a chance of about one sweep in ten, so it is a
   likely catch, not a sure one (`doc/verification.rst`, Not covered).
-- CI took 45 to 51 minutes (2,686 s on commit 433388b, 3,031 s on
-  1ba56e4), over the 30 minutes aimed at; the layout track, which builds
-  both levels to GDS at full size one after the other, sets its length.
-  `make ci` in a clean checkout of commit 6f3577c with an empty build
-  folder took 1,466 s (24 minutes, 23 passed, 0 failed) on a 15-core
-  machine, whose layout track rebuilt both final layouts byte for byte;
-  the CI service's own time on this state is not yet known.
+- The read-write check sets and clears every bit of `IRQ_ENABLE`,
+  `DWELL_WORDS` and the BER targets, but reads `LANE_ENABLE`,
+  `PHASE_RANGE`, `SETTLE_WORDS` and `TIMEOUT` back after two or three
+  values each, so a bit of theirs that those values leave at its reset
+  value is seen only where a sweep depends on it (`doc/verification.rst`,
+  Not covered).
+- CI on the service passed in 1,445 s (24 minutes) on commit 983b826,
+  within the 30 minutes aimed at, after 45 to 51 minutes on earlier
+  commits (2,686 s on 433388b, 3,031 s on 1ba56e4); its time on this
+  commit is not yet known. `make ci` in a clean checkout of commit
+  6f3577c with an empty build folder took 1,466 s (23 passed, 0 failed)
+  on a 15-core machine, whose layout track rebuilt both final layouts
+  byte for byte.
 - No run with the release bars was made after release 1.0.
 
 The figures name their runs in `runs/`. The lane's come from
-`eom_lane-signoff-13`, the top's from `elara_eom-signoff-whole-8` (layout
-`elara_eom-eco-10`), both on commit 9d1c0f8, and the own measurements and
-flat timing from the outputs of those runs.
+`eom_lane-signoff-14`, the top's from `elara_eom-signoff-whole-9` (layout
+`elara_eom-eco-10`, rebuilt), both on commit 41409db, and the own
+measurements and flat timing from the outputs of those runs.
 
 ## RTL freeze
 
@@ -136,24 +154,24 @@ from a report, a review or a failing test, named in its commit.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +28.9 ps (`eom_lane-signoff-13`) | `runs/elara_eom-dwell-control.rst` |
-| Hold at FF, lane | met at sign-off | +12.9 ps, both modes (`eom_lane-signoff-13`) | `runs/elara_eom-dwell-control.rst` |
-| core_clk setup and hold, top | met at sign-off | estimate, through the memories' typical views: +21.4 ps at SS and +23.8 ps at FF, both modes (`elara_eom-signoff-whole-8`); flat +24.5 ps and +13.1 ps | `runs/elara_eom-dwell-control.rst` |
-| Memory setup and hold, 10% derate on delays and checks | met at sign-off | estimate: into the memories +40.0 ps at SS and +26.2 ps at FF, from their read ports +32.2 ps at SS (`elara_eom-signoff-whole-8`) | `runs/elara_eom-dwell-control.rst` |
-| Crossing and reset bounds | 600 ps | met (sign-off crossings and slack, `elara_eom-signoff-whole-8`); raw core reset to lane 6's first synchronizer stage +109.2 ps in flat timing | `runs/elara_eom-dwell-control.rst` |
+| core_clk setup at SS, 5% OCV, lane | 709 ps, met at sign-off | +28.9 ps (`eom_lane-signoff-14`) | `runs/elara_eom-ber-target-check.rst` |
+| Hold at FF, lane | met at sign-off | +12.9 ps, both modes (`eom_lane-signoff-14`) | `runs/elara_eom-ber-target-check.rst` |
+| core_clk setup and hold, top | met at sign-off | estimate, through the memories' typical views: +21.4 ps at SS and +23.8 ps at FF, both modes (`elara_eom-signoff-whole-9`); flat +24.5 ps and +13.1 ps | `runs/elara_eom-ber-target-check.rst` |
+| Memory setup and hold, 10% derate on delays and checks | met at sign-off | estimate: into the memories +40.0 ps at SS and +26.2 ps at FF, from their read ports +32.2 ps at SS (`elara_eom-signoff-whole-9`) | `runs/elara_eom-ber-target-check.rst` |
+| Crossing and reset bounds | 600 ps | met (sign-off crossings and slack, `elara_eom-signoff-whole-9`); raw core reset to lane 7's first synchronizer stages +61.5 ps in flat timing | `runs/elara_eom-ber-target-check.rst` |
 | Throughput | 4 hits a lane word | 4.0 (bench workload run) | `signoff run --only bench` |
 | Hits lost or duplicated with 8 words of skew and the ppm spread | none | none in 8 lanes over 12,288 slots, every bin and result row equal to the reference model (`make check-accept`, seed 1) | `doc/verification.rst` |
 | Lane size | about 36,000 instances | 37,987 cells at `N_BINS` = 32 | lane sign-off figures |
-| Partition utilization | 62% after routing | 60.98% (`eom_lane-signoff-13`) | `make measure-eom_lane` |
-| Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 278.7 ps, rx 215.7 ps, skew 17.4 ps and 9.8 ps (own measurement, `eom_lane-signoff-13`) | `make measure-eom_lane` |
-| Top core clock | insertion 650 ps, skew 120 ps | 578.2 ps, 84.4 ps (own flat measurement at SS on the outputs of `elara_eom-signoff-whole-8`) | `make measure-elara_eom` |
-| Gray pointer bit-to-bit skew | 200 ps | 18.3 ps write, 4.0 ps read (`eom_lane-signoff-13`) | `make measure-eom_lane` |
+| Partition utilization | 62% after routing | 60.98% (`eom_lane-signoff-14`) | `make measure-eom_lane` |
+| Lane clock trees | core 320 ps, rx 380 ps, skew 60 ps | core 278.7 ps, rx 215.7 ps, skew 17.4 ps and 9.8 ps (own measurement, `eom_lane-signoff-14`) | `make measure-eom_lane` |
+| Top core clock | insertion 650 ps, skew 120 ps | 578.2 ps, 84.4 ps (own flat measurement at SS on the outputs of `elara_eom-signoff-whole-9`) | `make measure-elara_eom` |
+| Gray pointer bit-to-bit skew | 200 ps | 18.3 ps write, 4.0 ps read (`eom_lane-signoff-14`) | `make measure-eom_lane` |
 | Top channels | at most 10 um | 8.046 um between lanes, 8.100 um under the PLL | `make measure-elara_eom` |
-| SLVT share | at most 35% of cells | 11.0% (lane, `eom_lane-signoff-13`), 14.2% (top, `elara_eom-signoff-whole-8`) | `make measure-eom_lane`, `make measure-elara_eom` |
+| SLVT share | at most 35% of cells | 11.0% (lane, `eom_lane-signoff-14`), 14.2% (top, `elara_eom-signoff-whole-9`) | `make measure-eom_lane`, `make measure-elara_eom` |
 | Spilled carry written | within 8 core cycles | 3 edges in the lane plus 4 in the top (5 for lanes 5 to 7), asserted in every bench run | `doc/lane.rst`, `doc/top.rst` |
-| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.33% over the dwell (`eom_lane-signoff-13`); top 2.066% VDD, 1.848% VSS (`elara_eom-signoff-whole-8`, estimate, with the memories' power from their typical views); summed 2.392% VDD, 2.172% VSS | `make measure-elara_eom` |
-| Mutants | 85% of 30, 70% of 20 in control | top 90% and 95%, lane 90% and 90% (`elara_eom-signoff-whole-8`, `eom_lane-signoff-13`) | `doc/verification.rst` |
-| Coverage | 90% of lines and branches | 99.3% and 98.4% (`elara_eom-signoff-whole-8`) | `doc/verification.rst` |
+| Static IR drop | 3% per rail, lane 0.5%, top 2.5% | lane 0.33% over the dwell (`eom_lane-signoff-14`); top 2.066% VDD, 1.848% VSS (`elara_eom-signoff-whole-9`, estimate, with the memories' power from their typical views); summed 2.392% VDD, 2.172% VSS | `make measure-elara_eom` |
+| Mutants | 85% of 30, 70% of 20 in control | top 90% and 95%, lane 90% and 90% (`elara_eom-signoff-whole-9`, `eom_lane-signoff-14`) | `doc/verification.rst` |
+| Coverage | 90% of lines and branches | 99.3% and 98.4% (`elara_eom-signoff-whole-9`) | `doc/verification.rst` |
 
 ## Using the repository
 
@@ -165,7 +183,7 @@ OpenROAD draw the pictures, and Verilator runs the bench under `signoff`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, in two tracks side by side: the function checks (bench, coverage and the top's mutants), the RTL reset simulation and the acceptance run; and the lane to GDS and views, the top through routing and the ECO on them at full size, the early sign-off, the layout, flow and measurement checks on the placed and final layouts, equivalence of the final netlists, and the bad inputs that must fail. It ends with a line `N passed, N failed`. CI passed on commit 433388b in 2,686 s (45 minutes) and on commit 1ba56e4 in 3,031 s (51 minutes), over the 30 minutes aimed at: the layout track builds both levels to GDS one after the other at full size (the lane's flow about 10 minutes, the top's about 35), which the function track does not shorten. |
+| `make ci` | The test command, in two tracks side by side: the function checks (bench, coverage and the top's mutants), the RTL reset simulation and the acceptance run; and the lane to GDS and views, the top through routing and the ECO on them at full size, the early sign-off, the layout, flow and measurement checks on the placed and final layouts, equivalence of the final netlists, and the bad inputs that must fail. It ends with a line `N passed, N failed`. CI passed on commit 983b826 in 1,445 s (24 minutes), within the 30 minutes aimed at, after 2,686 s on commit 433388b and 3,031 s on 1ba56e4: the layout track builds both levels to GDS one after the other at full size, which the function track does not shorten. |
 | `make signoff` | Both levels to GDS, the sign-off command whole on the lane and then the top, the scan shift and reset simulations of the final netlists, the own measurements and flat timing (`SIGNOFF_FLAGS=--record` records the figures). From a clean checkout it took 4 h 11 min with `THREADS=14 SIGNOFF_CORES=14` on 15 cores (`runs/release.rst`). |
 | `make measure-eom_lane`, `make measure-elara_eom`, `make flat-timing` | The own measurements of clock trees, Gray pointers, utilization, channels, SLVT share, summed IR drop and flat timing, from each level's sign-off outputs (`MEASURE_FROM=placed` or a later stage reads the flow's own). |
 | `make handoff`, `make check-handoff` | The hand-off views of both levels in `build/handoff/LEVEL/` (GDS, LEF, Liberty at three corners, netlist, SPEF per corner, SDC per mode) from the final databases, and their read-back; see [doc/integration.rst](doc/integration.rst). |
