@@ -165,3 +165,11 @@ utilization 60.98%, its trees and Gray skews unchanged. The raw core
 reset reaches lane 7's first synchronizer stages with +61.5 ps (rx side)
 and +65.9 ps (core side) of its 600 ps bound, flat at SS, and lane 6's
 with +109.2 ps.
+
+Continuous integration
+----------------------
+
+``make ci`` in a clean checkout of commit 49bd773 with an empty build
+folder: ``23 passed, 0 failed`` in 1,497 s, with the top's function
+checks at 23.3 minutes. Both final DEFs of that run are byte for byte
+those of ``eom_lane-signoff-14`` and ``elara_eom-signoff-whole-9``.

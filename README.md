@@ -132,9 +132,9 @@ Open:
   within the 30 minutes aimed at, after 45 to 51 minutes on earlier
   commits (2,686 s on 433388b, 3,031 s on 1ba56e4); its time on this
   commit is not yet known. `make ci` in a clean checkout of commit
-  6f3577c with an empty build folder took 1,466 s (23 passed, 0 failed)
+  49bd773 with an empty build folder took 1,497 s (23 passed, 0 failed)
   on a 15-core machine, whose layout track rebuilt both final layouts
-  byte for byte.
+  byte for byte those of the sign-off runs.
 - No run with the release bars was made after release 1.0.
 
 The figures name their runs in `runs/`. The lane's come from
