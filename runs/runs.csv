@@ -99,3 +99,7 @@ elara_eom-bench-ber-1,elara_eom,bench run apb with every BER target bit read bac
 elara_eom-bench-ber-2,elara_eom,sign-off bench check on 41409db with line 139 of eom_regs narrowed (FAIL: apb fails),,,,,,,elara_eom-ber-target-check.rst
 eom_lane-signoff-14,eom_lane,whole sign-off with record on commit 41409db (layout rebuilt with the figures of eom_lane-eco-5; SIGNOFF PASS),28.9,0.0,12.9,,0,6451.5,elara_eom-ber-target-check.rst
 elara_eom-signoff-whole-9,elara_eom,whole sign-off with record on commit 41409db (layout rebuilt with the figures of elara_eom-eco-10; SIGNOFF PASS),21.4,0.0,23.8,,0,9501.2,elara_eom-ber-target-check.rst
+elara_eom-fit-accuracy-0,elara_eom,fitter model at N_BINS 32 on four eyes against the earlier accuracy figure (three contours off by 2.03 to 2.68 quarter codes; one FIT_FAIL at sigma 3.5),,,,,,,elara_eom-fit-accuracy.rst
+elara_eom-fit-accuracy-1,elara_eom,fitter model sweep at N_BINS 32 (seed 1; 2000 random eyes at each of 7 hit counts and 23 sigmas; sets the accuracy table),,,,,,,elara_eom-fit-accuracy.rst
+elara_eom-fit-accuracy-2,elara_eom,fitter model sweep at N_BINS 32 (seed 2; 2000 random eyes at each of 7 hit counts and 23 sigmas; sets the accuracy table),,,,,,,elara_eom-fit-accuracy.rst
+elara_eom-fit-accuracy-3,elara_eom,fitter model sweep at N_BINS 32 (seed 3; 4000 other eyes at each step; held out; every figure within the table),,,,,,,elara_eom-fit-accuracy.rst
