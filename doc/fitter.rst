@@ -555,17 +555,73 @@ compares each of the 120 contours with the voltage at which the exact
 Gaussian tails, weighted the same way, meet the target. The tolerance is 2
 quarter codes (half a code). The largest error seen is 0.38 codes, mostly at
 1e-15, where the fit is extrapolated from tails that reach about Q = 5.3.
-
-At the built ``N_BINS`` of 32 the accuracy holds for sigma from 3.5 to 8
-codes. A run of the model at that size, with the five self-test eye shapes
-and sigma from 2.5 to 8 codes in steps of 0.5, kept every contour within
-0.44 codes from sigma 3.5 up. Below that the tails are too short for the
-fit: at sigma 2.5 every shape sets ``FIT_FAIL``, with contour errors up to
-175 codes, and at sigma 3.0 four of the five do. The contours of a row with
-``FIT_FAIL`` leave out the failed patterns and are not reliable.
-
 ``--offset 1.0`` shifts the synthetic eyes by one code against the closed
 form, and all 120 comparisons then fail.
+
+At the built ``N_BINS`` of 32 the error depends on the hits in the dwell,
+which are four a word, so 2^18 at the reset value of ``DWELL_WORDS``. Fewer
+hits give shorter tails, so the fit reaches further past its points and an
+eye must be wider before every tail that it needs can be fitted. The table
+gives, for each dwell, the tolerance that every contour of a row without
+``FIT_FAIL`` meets for sigma up to 8 codes, and the sigma below which an eye
+can set ``FIT_FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 28 32
+
+   * - Hits a lane
+     - ``DWELL_WORDS``
+     - Tolerance, quarter codes
+     - ``FIT_FAIL`` possible below sigma, codes
+   * - 2^18
+     - 2^16 (reset)
+     - 7
+     - 6.25
+   * - 2^20
+     - 2^18
+     - 5
+     - 5.5
+   * - 2^22
+     - 2^20
+     - 4
+     - 4.75
+   * - 2^24
+     - 2^22
+     - 4
+     - 4.5
+   * - 2^26
+     - 2^24
+     - 4
+     - 4.25
+   * - 2^28
+     - 2^26
+     - 3
+     - 4.0
+   * - 2^30
+     - 2^28 (largest)
+     - 3
+     - 3.75
+
+``python3 scripts/fit_accuracy.py`` runs the model on random eyes at the
+``N_BINS`` of ``eom_pkg``. Each eye has four levels with gaps of 56 to 72
+codes, centred at 124 to 132 codes, inter-symbol interference of up
+to 0.1 of the level spacing, and pattern weights that are products of
+per-level weights from 0.6 to 1.4. Sigma runs from 2.5 to 8 codes in steps
+of 0.25, and the targets are 1e-6, 1e-9, 1e-12 and 1e-15. Runs
+``elara_eom-fit-accuracy-1`` and ``elara_eom-fit-accuracy-2`` (seeds 1 and
+2, 2,000 eyes each at every dwell and sigma) set the table. Each tolerance
+is 1.2 times the largest error seen in them, rounded up to a whole quarter
+code, and each sigma lies 0.5 codes above the largest at which an eye set
+``FIT_FAIL``. In run ``elara_eom-fit-accuracy-3`` (seed 3, 4,000 other eyes
+at every dwell and sigma) every figure stayed within the table. The largest
+errors were seen at 1e-12 and 1e-15 and at sigma from 6 to 8 codes.
+
+Dwells between the rows were not run. Neither figure rises from one row to
+the next, so for such a dwell take the row with fewer hits. Dwells
+shorter than 2^16 words, sigma above 8 codes and eye shapes outside the
+ranges above were not run either. The contours of a row with ``FIT_FAIL``
+leave out the failed patterns and are not reliable.
 
 ``python3 model/fit.py vectors`` writes ``tests/cases/fit_vectors.txt`` for
 the ``N_BINS`` of ``eom_pkg``: 38 lane cases, each with its flags, its four

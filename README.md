@@ -47,6 +47,11 @@ Closed:
   reset value now fails the run, in the simulator and in the sign-off's
   bench (`elara_eom-bench-ber-1` and `-2`); the earlier values never set
   bit 15 of any word.
+- Fitter accuracy: `doc/fitter.rst` (Accuracy and the model) gives the
+  contour tolerance and the sigma below which `FIT_FAIL` can be set at
+  `N_BINS` = 32 for each dwell length, from model runs on 8,000 random
+  eyes at each dwell and sigma (`elara_eom-fit-accuracy-1` to `-3`,
+  `runs/elara_eom-fit-accuracy.rst`).
 - Dwell control: `STATUS.BUSY` now holds until `STATUS.DONE` is set, so no
   read at the end of a sweep shows neither, and the deskew repeats its
   phase command only after the time-out has given a lane up. The `apb`
@@ -128,10 +133,14 @@ Open:
   values each, so a bit of theirs that those values leave at its reset
   value is seen only where a sweep depends on it (`doc/verification.rst`,
   Not covered).
-- CI on the service passed in 1,445 s (24 minutes) on commit 983b826,
-  within the 30 minutes aimed at, after 45 to 51 minutes on earlier
-  commits (2,686 s on 433388b, 3,031 s on 1ba56e4); its time on this
-  commit is not yet known. `make ci` in a clean checkout of commit
+- The fitter's accuracy table holds bounds seen on the model for the eye
+  shapes and dwells that were run, with a margin over the largest error
+  seen, and is not a proof. The RTL was not run on those eyes, and the
+  shapes, dwells and sigmas that were not run are listed in the record.
+- CI on the service passed in 1,521 s (25 minutes) on commit f65fc56 and
+  in 1,445 s on 983b826, within the 30 minutes aimed at, after 45 to 51
+  minutes on earlier commits (2,686 s on 433388b, 3,031 s on 1ba56e4); its
+  time on the commits after f65fc56 is not yet known. `make ci` in a clean checkout of commit
   49bd773 with an empty build folder took 1,497 s (23 passed, 0 failed)
   on a 15-core machine, whose layout track rebuilt both final layouts
   byte for byte those of the sign-off runs.
@@ -183,7 +192,7 @@ OpenROAD draw the pictures, and Verilator runs the bench under `signoff`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, in two tracks side by side: the function checks (bench, coverage and the top's mutants), the RTL reset simulation and the acceptance run; and the lane to GDS and views, the top through routing and the ECO on them at full size, the early sign-off, the layout, flow and measurement checks on the placed and final layouts, equivalence of the final netlists, and the bad inputs that must fail. It ends with a line `N passed, N failed`. CI passed on commit 983b826 in 1,445 s (24 minutes), within the 30 minutes aimed at, after 2,686 s on commit 433388b and 3,031 s on 1ba56e4: the layout track builds both levels to GDS one after the other at full size, which the function track does not shorten. |
+| `make ci` | The test command, in two tracks side by side: the function checks (bench, coverage and the top's mutants), the RTL reset simulation and the acceptance run; and the lane to GDS and views, the top through routing and the ECO on them at full size, the early sign-off, the layout, flow and measurement checks on the placed and final layouts, equivalence of the final netlists, and the bad inputs that must fail. It ends with a line `N passed, N failed`. CI passed on commit f65fc56 in 1,521 s (25 minutes) and on 983b826 in 1,445 s, within the 30 minutes aimed at, after 2,686 s on commit 433388b and 3,031 s on 1ba56e4: the layout track builds both levels to GDS one after the other at full size, which the function track does not shorten. |
 | `make signoff` | Both levels to GDS, the sign-off command whole on the lane and then the top, the scan shift and reset simulations of the final netlists, the own measurements and flat timing (`SIGNOFF_FLAGS=--record` records the figures). From a clean checkout it took 4 h 11 min with `THREADS=14 SIGNOFF_CORES=14` on 15 cores (`runs/release.rst`). |
 | `make measure-eom_lane`, `make measure-elara_eom`, `make flat-timing` | The own measurements of clock trees, Gray pointers, utilization, channels, SLVT share, summed IR drop and flat timing, from each level's sign-off outputs (`MEASURE_FROM=placed` or a later stage reads the flow's own). |
 | `make handoff`, `make check-handoff` | The hand-off views of both levels in `build/handoff/LEVEL/` (GDS, LEF, Liberty at three corners, netlist, SPEF per corner, SDC per mode) from the final databases, and their read-back; see [doc/integration.rst](doc/integration.rst). |
