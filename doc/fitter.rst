@@ -563,8 +563,8 @@ which are four a word, so 2^18 at the reset value of ``DWELL_WORDS``. Fewer
 hits give shorter tails, so the fit reaches further past its points and an
 eye must be wider before every tail that it needs can be fitted. The table
 gives, for each dwell, the tolerance that every contour of a row without
-``FIT_FAIL`` meets for sigma up to 8 codes, and the sigma below which an eye
-can set ``FIT_FAIL``.
+``FIT_FAIL`` met in the runs below for sigma up to 8 codes, and the sigma
+below which an eye can set ``FIT_FAIL``.
 
 .. list-table::
    :header-rows: 1
